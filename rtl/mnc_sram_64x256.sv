@@ -1,0 +1,39 @@
+// ============================================================================
+// mnc_sram_64x256.sv
+// History SRAM with its own clock gate
+// ============================================================================
+
+module mnc_sram_64x256 (
+  input  logic         clk,
+  input  logic         advance,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  // The macro sees an edge only on an access in a valid cycle, so its read
+  // data stays on its outputs through stalls and idle cycles.
+  logic macro_clk;
+
+  mnc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce & advance),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
