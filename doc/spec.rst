@@ -142,7 +142,7 @@ every use of the set, and the reference model follows them exactly.
   stands after edge -1 of block k, except that a block whose configuration
   carries a reload (section 7.2) is sliced with its initial thresholds. At full
   rate block k is therefore sliced with the solution of block k-2.
-- Reload: at edge 1 of a block whose configuration carries a reload, the
+- Reload: at edge 2 of a block whose configuration carries a reload, the
   pending set is loaded with the default set (section 5.6). If the solver
   writes on the same edge, the default set wins.
 - Re-demap: block j is re-demapped with the pending set as it stands after
@@ -361,8 +361,8 @@ subtract stage.
 
 Each lane also compares the level found by re-slicing with the stored Gray
 decision. The number of changed decisions in a block (0 to 3,072) is counted
-and is final at edge 708 of the block. The snapshot reads the count of the
-latest block that was final before its capture edge.
+and the count register takes it at edge 708 of the block. The snapshot reads
+the count register as it stands after edge 447 of the block that is captured.
 
 7. Configuration, snapshot and handshakes
 =========================================
@@ -396,7 +396,7 @@ from the register's also sets the restart flag, so the window never changes
 length without a restart.
 
 Only a write to an initial threshold carries a reload. A reload loads the
-default set into the pending set at edge 1, slices that block with the
+default set into the pending set at edge 2, slices that block with the
 initial thresholds and restarts the window. A write of the
 window length restarts the window at the next block without a reload. A write
 of the soft-bit scale takes effect for the solutions of blocks that start after
@@ -424,9 +424,10 @@ later.
 
 A write of 1 to the snapshot command bit sends a request to the core and
 clears the ready bit. The core captures the snapshot at the first solver
-completion (edge 447 of a block) after the request arrives: the four levels'
-N, M, V and Sg of that solve, the pending set after that edge, and the
-re-slice count of section 6. It then returns an acknowledge and holds the
+completion after the request arrives, at edge 448 of that block: the four
+levels' N, M, V and Sg of that solve, the pending set after edge 447, and the
+re-slice count of section 6. A request must reach the core before edge 448 to
+be served by that block. It then returns an acknowledge and holds the
 capture until the next request. The ring copies the capture into its own
 snapshot registers only in a cycle with no frame on its input, then sets the
 ready bit. A read frame therefore never mixes two snapshots.
