@@ -98,7 +98,7 @@ statistics squares, level sums, block accumulators      +2, +3, +4
 block sums of word 255 complete                         259
 history read, window sums updated                       261, 263
 solver start (schedule cycle 0)                         264
-solver results complete (schedule cycle 145)            409
+solver results complete (schedule cycle 136)            400
 pending parameter set written                           447
 regional parameter copies                               448
 read address of word 0, SRAM read, read capture         447, 448, 449
@@ -278,39 +278,53 @@ so that the lanes select slope and offset by side in one step.
 ------------
 
 Four level engines, one per level, each hold one shift-and-subtract datapath
-that serves as a radix-2 divider, square root or shift-and-add multiplier. Each
-step takes one cycle per result bit. The schedule below is in solver cycles
-from the solver start at edge 264 of the block, and it completes in 146 of the
-192 cycles between word 255 and the pending write, with 14 cycles in reserve
-against the 160-cycle budget.
+that serves as a radix-2 divider, square root or shift-and-add multiplier, and
+one setup adder for the single-cycle steps. Each radix-2 step takes one cycle
+per result bit. The schedule below is in solver cycles, where cycle c ends at
+edge 264 + c of the block. The results are complete at cycle 136 (edge 400),
+so the solve takes 137 of the 192 cycles between word 255 and the pending
+write, with 23 cycles in reserve against the 160-cycle budget.
 
-========= ============= ===========================================================
-Cycles    Engines       Step
-========= ============= ===========================================================
-0         0 to 3        load N, S1, S2 of the engine's level; flag N = 0
-1-12      0 to 3        M = 16·S1 / N, 12 quotient bits
-13-24     0 to 3        N·abs(M), 12 multiplier bits
-25        0 to 3        P = 32·S1 - N·M
-26-37     0 to 3        abs(M)·abs(P), 12 multiplier bits
-38        0 to 3        numerator 256·S2 - M·P
-39-62     0 to 3        V = numerator / N, 24 quotient bits
-63-74     0 to 3        Sg = sqrt(V), 12 root bits
-75        0 to 3        Sg floored at 1
-76-87     0 to 3        Q = Sg·Sg, 12 multiplier bits
-88-99     0 to 2        M_(k-1)·Sg_k for threshold k = engine + 1
-100-111   0 to 2        M_k·Sg_(k-1)
-112       0 to 2        threshold numerator and divisor
-113-124   0 to 2        Tk, 12 quotient bits, sign applied at 125
-88-105    3             offsets of thresholds 1, 2, 3, six cycles each
-126-134   0 to 3        slope_lo_1, slope_hi_1, slope_lo_2, slope_hi_2
-135-143   0 to 1        slope_lo_3, slope_hi_3
-144       all           saturation and packing
-145       all           solution register loaded
-========= ============= ===========================================================
+========= ======= ================================================================
+Cycles    Engines Step
+========= ======= ================================================================
+0         all     solver start, first operation latched
+1         0 to 3  abs(S1), divider loaded with 16·abs(S1) and N
+2-13      0 to 3  abs(M) = 16·abs(S1) / N, 12 quotient bits
+14        0 to 3  M, sign of S1 applied
+15        0 to 3  abs(P) = 16·abs(S1) + remainder of the mean division
+16-27     0 to 3  abs(M)·abs(P), 12 multiplier bits
+28        0 to 3  numerator 256·S2 - M·P
+29-52     0 to 3  V = numerator / N, 24 quotient bits
+53        0 to 3  V stored, root cleared
+54-65     0 to 3  Sg = sqrt(V), 12 root bits, floored at 1 in cycle 65
+66        0 to 3  Q = V - root remainder, or 1 where V = 0
+67-79     0 to 2  M_(k-1)·Sg_k for threshold k = engine + 1, 12 multiplier bits
+80-92     0 to 2  M_k·Sg_(k-1), 12 multiplier bits
+93-95     0 to 2  threshold numerator, its magnitude, divisor Sg_(k-1) + Sg_k
+96-107    0 to 2  abs(Tk), 12 quotient bits
+108       0 to 2  Tk stored with its sign
+109-117   0 to 2  Gk, then S·Gk, 8 multiplier bits
+118-126   0 to 2  slope_lo_k, compare with 256·Q_(k-1), 8 quotient bits
+127-135   0 to 2  slope_hi_k, compare with 256·Q_k, 8 quotient bits
+136       0 to 2  slope_hi_k stored
+67-117    3       offsets of thresholds 1, 2, 3, 17 cycles each
+137-182   all     idle, results held
+183       all     pending set, level statistics, empty_level and solve_done
+========= ======= ================================================================
 
-A slope division first compares the dividend with 256 times the divisor and
-saturates at 255, then finds 8 quotient bits. An offset division saturates at
-the 5-bit limits in the same way and finds 4 quotient bits.
+Two steps use exact identities instead of a multiplication. The mean division
+leaves a remainder R with N·abs(M) = 16·abs(S1) - R, so abs(P) = 16·abs(S1) + R
+and P has the sign of S1. M·P is then never negative, and the numerator equals
+the sum of (16x - M)², which is never negative either. The root leaves a
+remainder r with V = Sg·Sg + r, so Q = V - r.
+
+A slope division compares 16·S·Gk with 256 times the divisor in its first cycle
+and saturates at 255, then finds 8 quotient bits. An offset pass takes the
+difference Sg_(k-1) - Sg_k and its magnitude (2 cycles), multiplies the
+magnitude by S (8 cycles), forms the divisor 8·(Sg_(k-1) + Sg_k), compares
+with 16 times the divisor to saturate at the 5-bit limits (2 cycles), finds 4
+quotient bits and stores the signed, clamped result (5 cycles).
 
 5.5 Empty levels
 ----------------
