@@ -7,6 +7,7 @@
     "rtl/mnc_sram_256x64.sv",
     "rtl/mnc_sram_64x256.sv",
     "rtl/mnc_control.sv",
+    "rtl/mnc_slicer.sv",
     "rtl/mnc_input.sv",
     "rtl/mnc_store.sv",
     "rtl/mnc_stats.sv",
@@ -22,27 +23,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.846, "target_ns": 0.846},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.846,
+      "target_ns": 0.846
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mnc_tb",
-    "files": ["tb/mnc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "files": [
+      "tb/mnc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=stalls",
+      "+case=core_reset",
+      "+case=ring_reset",
+      "+case=both_resets",
+      "+case=levels",
+      "+case=window",
+      "+case=framing"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mnc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
