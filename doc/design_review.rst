@@ -15,7 +15,7 @@ only the requirements and the plan. Each finding below was worked through as a
 concrete failing case, and the plan and this specification were changed. A
 second review of the plan raised five further cases (D1 to D5). Each row gives
 the failing case, its severity, the fix, and the testbench run or flow run
-that covers it. Run names are those of the testbench (``+test=NAME``) and of
+that covers it. Run names are those of the testbench (``+case=NAME``) and of
 the run records.
 
 2. Findings
@@ -38,7 +38,7 @@ The findings of the first review are listed below.
      - serious
      - The synchronized reset is ORed into every clock gate enable of its
        domain (``mnc_clock_gate``).
-     - run ``resets``: core reset asserted and released inside a 64-cycle
+     - run ``core_reset``: core reset asserted and released inside a 64-cycle
        stall in mid-traffic
    * - R2
      - After a core reset the first block was sliced with configuration that
@@ -46,27 +46,28 @@ The findings of the first review are listed below.
      - serious
      - ``configured`` bit; the load after a core reset is immediate and the
        west port accepts nothing until it completes (spec 7.3).
-     - run ``resets``: block start in the first cycle after reset (dropped),
-       block after the bound (bit-exact), bound checked
+     - run ``core_reset``: block start in the first cycle after reset
+       (dropped), block after the bound (bit-exact), bound checked
    * - R3
      - An unreset pending set reached the lanes when block 0 left a level
        empty.
      - serious
      - Core reset loads the default set (spec 5.6).
-     - run ``degenerate``; gate-level runs from random starts
+     - run ``core_reset``: empty first block keeps the default set; gate-level
+       runs from random starts
    * - R4
      - A clipped or single-sample level had sigma 0, and a slope divided by
        zero.
      - serious
      - Sigma floored at one LSB (spec 5.2).
-     - run ``degenerate``: clipped level and single-sample level
+     - run ``levels``: clipped level and single-sample level
    * - R5
      - The LSB soft bit had the wrong sign above threshold 2, and a model from
        the same text would agree.
      - serious
      - LSB term negated above T2; positive means 1 (spec 6).
-     - run ``noiseless``: soft-bit signs checked against the Gray bits
-       directly
+     - run ``levels``: soft-bit signs of 18,432 noiseless symbols checked
+       against the Gray bits directly
    * - R6
      - One active parameter copy per lane gave word 255 of block k-1 the slope
        and offset of block k.
@@ -97,7 +98,8 @@ The findings of the first review are listed below.
      - minor
      - Input ignored until ``ring_in_frame`` has been low once; writes commit
        only at full frame length.
-     - run ``ring``: ring reset in mid-frame, frame in the first cycle after
+     - run ``ring_reset``: ring reset in mid-frame, frame in the first cycle
+       after
    * - R11
      - A window length outside 8 to 64 overflowed the sums or read unwritten
        history.
@@ -109,7 +111,7 @@ The findings of the first review are listed below.
      - minor
      - Snapshot taken by command and held; ring copy replaced only between
        frames (spec 7.4).
-     - run ``snapshot``: full read at full rate against the model
+     - run ``workload``: full read at full rate against the model
    * - R13
      - The history macro had no simulation model, so the window subtracted
        undriven data from block W on.
@@ -140,8 +142,8 @@ The cases of the second review are listed below.
      - The variance is taken about the stored mean from the exact window
        sums, (256·S2 - M·P)/N with P = 32·S1 - N·M (spec 5.2), in the model
        and the RTL.
-     - run ``degenerate``: the quoted levels, threshold checked against the
-       exact value apart from the model
+     - run ``levels``: the quoted levels give T3 = 60.44 where the old method
+       gives 54.50
    * - D2
      - A ring reset that outlasted or interrupted the core's configuration
        request left ``configured`` low for ever.
@@ -149,28 +151,30 @@ The cases of the second review are listed below.
      - While unconfigured, the core asks again at each end of its
        synchronized ring reset; the bound counts from the later reset
        (spec 7.3).
-     - run ``resets``: ring reset held past the core reset, and one inside
-       the load
+     - run ``both_resets``: ring reset ending 300 ns after the core reset,
+       block bit-exact after the bound
    * - D3
      - A ring reset during a long stall did not clear the core's frozen
        handshake state, so a later write was lost.
      - serious
      - The core's handshake registers run on the free-running clock, outside
        the stall's clock gates (spec 7.5).
-     - run ``resets``: ring reset inside a 300-cycle stall, then a write that
-       must arrive
+     - run ``ring_reset``: ring reset and write inside a 420-cycle stall at
+       both handshake parities
    * - D4
      - A snapshot could mix two blocks' statistics, and the host could not
        tell when it was ready.
      - serious
      - Capture at the first solver completion after the command, ring copy
        only between frames, ``snapshot_ready`` status bit (spec 7.4).
-     - run ``snapshot``
+     - run ``workload``: snapshot read at full rate, two commands before one
+       capture
    * - D5
      - An empty level locked the thresholds, and a write of new initial
        thresholds had no defined effect.
      - serious
      - Only a threshold write reloads the default set and restarts the window
        at the next block; a scale write does not (spec 7.2).
-     - run ``window``: stuck levels unlocked by a threshold write; a
-       scale-only write keeps the window
+     - run ``levels``: levels at ±16 and ±48 stuck with initial thresholds
+       ±64 and 0, unlocked by a threshold write; a scale-only write keeps the
+       window

@@ -192,3 +192,31 @@ history read and write for one block                  read at edge 261, write at
 ring frame in flight when the ring reset ends         ignored until ring_in_frame has been low for one cycle
 read frame while the snapshot is being replaced       cannot occur; the copy waits for the end of the frame
 ===================================================== ==========================================================
+
+5. Resets and malformed frames
+==============================
+
+The outcomes below complete sections 3 and 4 for resets and for frames that do
+not follow the format.
+
+===================================================== ==========================================================
+Case                                                  Outcome
+===================================================== ==========================================================
+frame that begins while the synchronized ring reset   ignored whole and not forwarded, up to two ring_clk cycles
+is still asserted                                     after ring_rst_n rises
+frame that begins after the synchronized ring reset   served, provided ring_in_frame was low in some cycle before
+has ended                                             it, during or after the reset
+command byte with bit 6 set                           forwarded unchanged, nothing read or written
+frame longer than 3 + n bytes                         bytes past 3 + n forwarded unchanged; a write is not
+                                                      committed
+WINDOW write outside 8 to 64                          no transfer, no restart, window_rejected set
+WINDOW write of its present value                     a transfer with the restart flag
+core reset                                            ring registers, snapshot copy and snapshot_ready kept;
+                                                      core sticky flags and the re-slice count read 0; a
+                                                      snapshot command outstanding in the ring is sent again
+ring reset                                            ring registers to reset values, snapshot copy zero,
+                                                      snapshot_ready cleared, an outstanding snapshot command
+                                                      dropped; the core keeps its configuration
+configured bound                                      counted from the rising edge of rst_n, or of ring_rst_n
+                                                      where that rises later
+===================================================== ==========================================================
