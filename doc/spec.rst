@@ -35,12 +35,12 @@ The block has one sizing parameter, listed below.
 ========== ======== ======= ================================================
 Parameter  Range    Value   Meaning
 ========== ======== ======= ================================================
-STAT_TAPS  3 to 12  6       symbols per valid cycle that feed the statistics
+STAT_TAPS  3 to 12  3       symbols per valid cycle that feed the statistics
 ========== ======== ======= ================================================
 
 STAT_TAPS changes how much of each block the statistics see, not the
-throughput. Its value is set from the cell count of the first synthesis
-(section 10).
+throughput. Its value was set from the cell count of the first synthesis
+(section 10): the symbols 0, 4 and 8 of each word feed the statistics.
 
 2. Units
 ========
@@ -532,8 +532,20 @@ the outputs tied low until stitching.
 10. Size
 ========
 
-The trial synthesis sets STAT_TAPS within 3 to 12 to come nearest 50,000
-cells. The counts for each setting tried are kept in the run records.
+The trial synthesis set STAT_TAPS within 3 to 12 to come nearest 50,000
+cells. The table below gives the counts of the three settings tried, from the
+same RTL and synthesis settings (run record synth-taps).
+
+=========== ================= ================= ============ ============
+STAT_TAPS   Cells             Without buffers   Flip-flops   Area (um²)
+=========== ================= ================= ============ ============
+3           59,727            55,311            7,913        13,283
+6           63,413            58,705            7,995        13,841
+12          66,563            61,665            8,145        14,138
+=========== ================= ================= ============ ============
+
+Every setting lies above 50,000, so STAT_TAPS is 3. Areas include the
+5,770 um² of macros.
 
 11. Floorplan
 =============

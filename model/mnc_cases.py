@@ -1041,7 +1041,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--taps", type=int, default=6)
+    parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--seed", type=int, default=2031)
     parser.add_argument("cases", nargs="*")
     options = parser.parse_args()

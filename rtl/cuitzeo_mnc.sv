@@ -4,7 +4,7 @@
 // ============================================================================
 
 module cuitzeo_mnc #(
-  parameter int STAT_TAPS = 6
+  parameter int STAT_TAPS = 3
 ) (
   input  logic [95:0]  eq_data,
   input  logic         eq_valid,
