@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mnc_model import (BLOCK_WORDS, GRAY, Core, Ring, clamp, default_set,  # noqa: E402
-                       pack_samples, pack_soft, redemap)
+                       pack_samples, pack_soft, redemap, slice_level, solve, tap_indices)
 
 GENERATOR = "model/mnc_cases.py"
 
@@ -48,6 +48,7 @@ CORE_SYNC = 2
 CORE_BOUND = 3
 CORE_INFO = 4
 CORE_MEASURE = 5
+CORE_TEST_MODE = 6
 CORE_BURST = 7
 
 INFO_WORKLOAD = 0x01
@@ -364,12 +365,19 @@ class Case:
         index, segment = self.place(index, None)
         self.ring_op(RING_IDLE, cycles, NO_DEADLINE, 0, [], index, segment, cycles * RING_TO_CORE)
 
-    def reset(self, kind, delay=0, mode=0, ring_extra_ns=0, window=220, index=None, phase=0):
-        """A reset that the ring host asserts a number of ring cycles after its previous frame."""
+    def reset(self, kind, delay=0, mode=0, ring_extra_ns=0, window=220, index=None, phase=0,
+              ring_lag_ns=0.0):
+        """A reset that the ring host asserts a number of ring cycles after its previous frame.
+
+        With a lag, the ring reset starts that long after the core reset ends (0.1 ns steps).
+        """
         index, segment = self.place(index, None)
+        lag = round(10 * ring_lag_ns)
+        assert 0 <= lag < 1 << 16 and (lag == 0 or kind == RESET_CORE | RESET_RING)
+        lag_cycles = (lag // 100 + 5) * RING_TO_CORE if lag else 0
         self.ring_op(RING_RESET, kind << 24 | mode << 16 | delay << 8 | phase,
-                     (segment, index + window), ring_extra_ns, [], index, segment,
-                     (delay + 6) * RING_TO_CORE + ring_extra_ns // 10 * RING_TO_CORE)
+                     (segment, index + window), lag << 16 | ring_extra_ns, [], index, segment,
+                     (delay + 6) * RING_TO_CORE + ring_extra_ns // 10 * RING_TO_CORE + lag_cycles)
         return (segment, index)
 
     def after_reset(self, kind, loaded_at=2):
@@ -705,6 +713,19 @@ def case_core_reset(case):
     assert block.redemap_set.key() == default_set(block.config).key()
     case.pause(lambda: (case.status(), case.write(0x01, [0x04]), case.check_status()), settle=200)
     traffic(case, 1, step=16)
+
+    # each reset in mid-block with test_mode high, so that the reset pins act directly
+    case.core_op(CORE_TEST_MODE, 1)
+    traffic(case, 1)
+    for kind in (RESET_CORE, RESET_RING, RESET_CORE | RESET_RING):
+        mid_block_reset(case, kind, 2, 0, phase=1)
+        case.after_reset(kind)
+        case.pause(lambda: (case.poll(STATUS_BUSY | STATUS_CONFIGURED, STATUS_CONFIGURED),
+                            case.status(), case.configure(window=8, scale=20)))
+        traffic(case, 2)
+    case.pause(lambda: case.check_status())
+    case.core_op(CORE_TEST_MODE, 0)
+    traffic(case, 1, step=18)
     case.drain()
     case.check_status()
 
@@ -774,6 +795,24 @@ def case_ring_reset(case):
     case.read(0x02, 2, index=anchor[1])
     case.pause(lambda: (case.configure(window=8, scale=20), case.status()))
     traffic(case, 3, step=8)
+
+    # a core flag set before a ring reset is kept by the next transfer
+    words = noisy_block(case.rng, moving_centres(6), moving_sigmas(6))
+    for word in (60, 61):
+        words[word] = (words[word][0], 0, 0)
+    case.block(words)
+
+    def gap_kept():
+        case.reset(RESET_RING, delay=0, window=400)
+        case.ring.reset()
+        case.ring_idle(6)
+        case.configure(window=8, scale=20)
+        case.status()
+        case.write(0x01, [0x02])
+        case.check_status()
+
+    case.pause(gap_kept, settle=20)
+    traffic(case, 2, step=10)
     case.drain()
     case.check_status()
 
@@ -805,6 +844,21 @@ def case_both_resets(case):
     case.idle(bound - case.index)
     case.core_op(CORE_BOUND)
     traffic(case, 3, step=12)
+
+    # a ring reset that starts while the core loads its configuration after a core
+    # reset, so that the ring drops the ask or the transfer that answers it
+    for lag in (2.0, 4.5, 7.0, 9.5, 12.0, 20.0, 35.0):
+        first = traffic(case, 1)[0]
+        case.idle(60)
+        case.stall(0, index=first + 2)
+        ring_free_at(case, first + 6)
+        case.reset(RESET_CORE | RESET_RING, delay=1, index=first + 6, ring_lag_ns=lag, window=60)
+        case.after_reset(RESET_CORE | RESET_RING)
+        bound = math.ceil((lag + 40 + 72) / 0.846)
+        case.idle(bound - case.index)
+        case.core_op(CORE_BOUND)
+        traffic(case, 3, step=16)
+
     case.stall(1, probability=3, short=8, long=64)
     case.pause(lambda: (case.check_status(), case.read(0x02, 8)))
     traffic(case, 1, step=14)
@@ -877,7 +931,8 @@ def case_levels(case):
     for index in stuck:
         assert model_block(case, index).solution is None
     case.pause(lambda: (case.poll(STATUS_READY, STATUS_READY), case.snapshot_read(),
-                        case.status(), case.configure(thresholds=(-512, 0, 512))), settle=200)
+                        case.status(), case.write(0x01, [0x04]), case.check_status(),
+                        case.configure(thresholds=(-512, 0, 512))), settle=200)
     unlocked = traffic_with(case, 3, lambda step: noisy_block(
         case.rng, (-48, -16, 16, 48), (3, 3, 3, 3)))
     assert model_block(case, unlocked[-1]).solution is not None
@@ -914,8 +969,67 @@ def case_levels(case):
     reloaded = model_block(case, second)
     assert reloaded.reload and reloaded.start + 2 == block.start + 447
     assert block.redemap_set.thresholds == (-900, 20, 1000)
+
+    # a reload two blocks on, while the earlier block is still in the lanes
+    case.pause(lambda: case.configure(thresholds=FAR_THRESHOLDS))
+    pair = traffic(case, 2)
+    ring_free_at(case, pair[1] + 4)
+    case.write(0x04, thresholds_bytes(FAR_THRESHOLDS)[:1], index=pair[1] + 4)
+    case.poll(STATUS_BUSY, 0, index=pair[1] + 4, deadline=240)
+    straddling = straddling_block(case, FAR_THRESHOLDS, case.ring.scale)
+    later = [case.block(straddling)] + traffic(case, 2)
+    case.idle(220)
+
+    # the re-slice count of a block sliced far from its own thresholds
+    command = later[1] + 460
+    case.snapshot_command(index=command, deadline=120)
+    case.poll(STATUS_READY, STATUS_READY, tries=80, index=command)
+    number, data = case.take_capture()
+    block = model_block(case, pair[0])
+    reloaded = model_block(case, later[0])
+    assert reloaded.reload and reloaded.start == block.start + 2 * BLOCK_WORDS
+    lanes_exposed(block, default_set(reloaded.config), 70)
+    assert number == model_block(case, later[2]).number
+    count = data[58] | data[59] << 8
+    assert count == reloaded.reslice_count and count >= 2048, count
+    case.snapshot_read(index=later[2] + 470)
     case.drain()
     case.check_status()
+
+
+FAR_THRESHOLDS = (-1424, -400, 624)
+
+
+def straddling_block(case, initial, scale):
+    """Untapped symbols lie between the initial thresholds and those the block solves to."""
+    words = noisy_block(case.rng, moving_centres(3), moving_sigmas(3))
+    taps = tap_indices(case.taps)
+    sums = [[0, 0, 0] for _ in range(4)]
+    for samples, _, _ in words:
+        for index in taps:
+            level = slice_level(samples[index], initial)
+            sums[level][0] += samples[index]
+            sums[level][1] += samples[index] ** 2
+            sums[level][2] += 1
+    _, solution = solve(sums, scale)
+    between = [sample for sample in range(-128, 128)
+               if slice_level(sample, initial) != slice_level(sample, solution.thresholds)]
+    assert between
+    for samples, _, _ in words:
+        for index in range(12):
+            if index not in taps:
+                samples[index] = case.rng.choice(between)
+    return words
+
+
+def lanes_exposed(block, other, first_word):
+    """Every lane gives other soft bits late in the block when it uses the other set."""
+    for lane in range(12):
+        changed = 0
+        for word in range(first_word, BLOCK_WORDS):
+            sample = block.words[word][0][lane]
+            changed += redemap(sample, other) != redemap(sample, block.redemap_set)
+        assert changed, ("lane not sensitive", block.number, lane)
 
 
 def traffic_with(case, count, maker):

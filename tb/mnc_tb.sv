@@ -41,6 +41,7 @@ module mnc_tb;
   localparam int CORE_BOUND        = 3;
   localparam int CORE_INFO         = 4;
   localparam int CORE_MEASURE      = 5;
+  localparam int CORE_TEST_MODE    = 6;
   localparam int CORE_BURST        = 7;
   localparam logic [31:0] END_MARK = 32'h00454E44;
 
@@ -58,6 +59,7 @@ module mnc_tb;
   logic         fec_stall       = 1'b0;
   logic [7:0]   ring_in_data    = '0;
   logic         ring_in_frame   = 1'b0;
+  logic         test_mode       = 1'b0;
   logic [119:0] fec_soft;
   logic         fec_valid;
   logic         fec_block_start;
@@ -82,7 +84,7 @@ module mnc_tb;
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (16'h0000),
     .scan_out        (scan_out)
   );
@@ -444,6 +446,13 @@ module mnc_tb;
         CORE_BURST: begin
           forced_burst = int'(op[15:0]);
         end
+        CORE_TEST_MODE: begin
+          // both reset pins are high here, so the reset synchronizers switch without a glitch
+          if (!rst_n || !ring_rst_n) begin
+            fail("test_mode switched while a reset is asserted");
+          end
+          test_mode = op[0];
+        end
         CORE_SYNC: begin
           if (ring_done < int'(op[31:0])) begin
             fail($sformatf("ring operations still running at the end of a pause (%0d of %0d done)",
@@ -713,7 +722,7 @@ module mnc_tb;
   endtask
 
   task automatic reset_pulse(input int kind, input real extra_ns, input int limit_segment, input int limit_index,
-                             input int phase);
+                             input int phase, input real lag_ns = 0.0);
     // assert in the first half of a ring cycle, so the release falls there too
     @(posedge ring_clk);
     case (phase)
@@ -728,7 +737,7 @@ module mnc_tb;
     if (kind & 1) begin
       rst_n = 1'b0;
     end
-    if (kind & 2) begin
+    if ((kind & 2) && lag_ns == 0.0) begin
       ring_rst_n = 1'b0;
       ring_skip = 4;
     end
@@ -736,6 +745,14 @@ module mnc_tb;
     if (kind & 1) begin
       rst_n = 1'b1;
       core_release_ns = $realtime;
+    end
+
+    // a lagging ring reset meets the configuration load that follows the core reset
+    if ((kind & 2) && lag_ns > 0.0) begin
+      #(lag_ns);
+      ring_rst_n = 1'b0;
+      ring_skip = 4;
+      #(RESET_NS);
     end
     if (kind & 2) begin
       #(extra_ns);
@@ -877,7 +894,7 @@ module mnc_tb;
           end else begin
             fork
               reset_pulse(int'(header[31:24]), real'(limit[15:0]), int'(limit[59:52]), int'(limit[51:32]),
-                          int'(header[7:0]));
+                          int'(header[7:0]), real'(limit[31:16]) / 10.0);
             join_none
             wait_reset();
           end
