@@ -277,10 +277,10 @@ so that the lanes select slope and offset by side in one step.
 5.4 Schedule
 ------------
 
-Four level engines, one per level, each hold one shift-and-subtract datapath
-that serves as a radix-2 divider, square root or shift-and-add multiplier, and
-one setup adder for the single-cycle steps. Each radix-2 step takes one cycle
-per result bit. The schedule below is in solver cycles, where cycle c ends at
+Four level engines, one per level, each hold separate step adders for the
+radix-2 divider, the square root and the shift-and-add multiplier, one setup
+adder for the single-cycle steps and one subtractor for the variance
+numerator. Each radix-2 step takes one cycle per result bit. The schedule below is in solver cycles, where cycle c ends at
 edge 264 + c of the block. The results are complete at cycle 136 (edge 400),
 so the solve takes 137 of the 192 cycles between word 255 and the pending
 write, with 23 cycles in reserve against the 160-cycle budget.

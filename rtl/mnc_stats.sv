@@ -217,15 +217,27 @@ module mnc_stats #(
     assign block_sums[116*half +: 116]  = finished;
   end
 
-  // Word 0 of a block loads the accumulators instead of adding
+  // Word 0 of a block loads the accumulators instead of adding. Each level
+  // has its own copy of the first-word flag to keep its fanout small, and
+  // the copies carry keep so that synthesis does not merge them.
   for (genvar level = 0; level < 4; level++) begin : g_accumulate
+    logic        first;
     logic [11:0] count_total;
     logic [19:0] sum_total;
     logic [25:0] square_total;
 
-    assign count_total  = level_first ? 12'd0 : accumulator[58*level +: 12];
-    assign sum_total    = level_first ? 20'd0 : accumulator[58*level + 12 +: 20];
-    assign square_total = level_first ? 26'd0 : accumulator[58*level + 32 +: 26];
+    (* keep *)
+    always_ff @(posedge control_clk) begin
+      if (reset) begin
+        first <= 1'b0;
+      end else begin
+        first <= tap_first;
+      end
+    end
+
+    assign count_total  = first ? 12'd0 : accumulator[58*level +: 12];
+    assign sum_total    = first ? 20'd0 : accumulator[58*level + 12 +: 20];
+    assign square_total = first ? 26'd0 : accumulator[58*level + 32 +: 26];
 
     assign accumulator_next[58*level +: 12]      = count_total + 12'(word_count[level]);
     assign accumulator_next[58*level + 12 +: 20] = sum_total + 20'(word_sum[level]);

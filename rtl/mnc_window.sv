@@ -20,8 +20,9 @@ module mnc_window (
   // Sequence
   // ==========================================================================
 
-  // Edges after block_done: 260 read issued, 261 history read, 262 read
-  // captured and write issued, 263 history write and window sums
+  // Edges after block_done: 260 read issued, 261 history read and sums plus
+  // newest block, 262 read captured and write issued, 263 history write and
+  // window sums
   logic       control_clk;
   logic       read_phase;
   logic       capture_phase;
@@ -152,7 +153,10 @@ module mnc_window (
     window_config <= block_config;
   end
 
+  // The sums and the newest block are added at edge 261, so that edge 263
+  // only subtracts the oldest block.
   for (genvar level = 0; level < 4; level++) begin : g_level
+    logic        partial_clk;
     logic        sums_clk;
     logic [11:0] block_count;
     logic [19:0] block_sample;
@@ -160,6 +164,9 @@ module mnc_window (
     logic [11:0] oldest_count;
     logic [19:0] oldest_sample;
     logic [25:0] oldest_square;
+    logic [17:0] partial_count;
+    logic [25:0] partial_sample;
+    logic [31:0] partial_square;
     logic [17:0] count;
     logic [25:0] sample;
     logic [31:0] square;
@@ -171,6 +178,26 @@ module mnc_window (
     assign oldest_sample = oldest[58*level + 12 +: 20];
     assign oldest_square = oldest[58*level + 32 +: 26];
 
+    mnc_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (read_phase & advance),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      if (restart) begin
+        partial_count  <= 18'(block_count);
+        partial_sample <= 26'(signed'(block_sample));
+        partial_square <= 32'(block_square);
+      end else begin
+        partial_count  <= count + 18'(block_count);
+        partial_sample <= sample + 26'(signed'(block_sample));
+        partial_square <= square + 32'(block_square);
+      end
+    end
+
     mnc_clock_gate u_sums_gate (
       .clk         (clk),
       .enable      (update_phase & advance),
@@ -179,16 +206,12 @@ module mnc_window (
       .gated_clk   (sums_clk)
     );
 
+    // A restart never subtracts, so the captured oldest block is zero and
+    // the sums become the newest block's sums.
     always_ff @(posedge sums_clk) begin
-      if (restart) begin
-        count  <= 18'(block_count);
-        sample <= 26'(signed'(block_sample));
-        square <= 32'(block_square);
-      end else begin
-        count  <= count + 18'(block_count) - 18'(oldest_count);
-        sample <= sample + 26'(signed'(block_sample)) - 26'(signed'(oldest_sample));
-        square <= square + 32'(block_square) - 32'(oldest_square);
-      end
+      count  <= partial_count - 18'(oldest_count);
+      sample <= partial_sample - 26'(signed'(oldest_sample));
+      square <= partial_square - 32'(oldest_square);
     end
 
     assign window_sums[76*level +: 76] = {square, sample, count};
