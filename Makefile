@@ -1,0 +1,143 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan and placement of cuitzeo_mnc
+# ============================================================================
+
+SHELL      := /bin/bash
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 8
+BUILD      ?= build
+
+export FLOW_HOME
+
+FLOW_DIR   := $(BUILD)/flow
+STAMP_DIR  := $(FLOW_DIR)/stamps
+LOG_DIR    := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+ORFS_DIR   := $(BUILD)/orfs
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES  := $(wildcard constraints/*.sdc)
+
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the
+# command line. The x4 flops with a Q output have no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/cuitzeo_mnc/base
+ORFS_REPORTS := $(ORFS_DIR)/reports/asap7/cuitzeo_mnc/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(abspath $(ORFS_DIR)) \
+        NUM_CORES=$(NUM_CORES) \
+        RTL_FILES="$(RTL_FILES)" \
+        DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
+
+.PHONY: all synth floorplan place checks check-negative ci clean FORCE
+.DELETE_ON_ERROR:
+all: place checks
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and settings. It is rewritten
+# only when they change, so a stage reruns on a change of content, not of date.
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(STAMP_DIR)/synth: FORCE
+	$(call stamp,$(RTL_FILES) flow/config.mk,$(DONT_USE_CELLS))
+
+# ORFS judges by date alone, so its synthesis results are cleared first. The
+# netlist copy is replaced only when its content differs.
+$(FLOW_DIR)/synth.done: $(STAMP_DIR)/synth
+	rm -rf $(ORFS_DIR)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(LOG_DIR)/1_synth.time
+	$(TIMED) $(LOG_DIR)/1_synth.time $(ORFS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(REPORT_DIR)/synth_stat.txt
+	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v || cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	python3 scripts/synth_summary.py $(REPORT_DIR)/synth_stat.txt | tee $(REPORT_DIR)/synth_summary.txt
+	touch $@
+
+synth: $(FLOW_DIR)/synth.done
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement stages
+# ----------------------------------------------------------------------------
+
+STAGE_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FILES)
+
+# run_stage: name, script, stamp inputs, previous stamp
+define run_stage
+$(STAMP_DIR)/$(1): $(4) FORCE | $(if $(5),$(5),$(FLOW_DIR)/synth.done)
+	$$(call stamp,$(2) $(3) $(STAGE_COMMON) $(4),$(NUM_CORES))
+
+$(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(5)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(LOG_DIR)/$(1).time
+	BUILD_DIR=$(FLOW_DIR) $(TIMED) $(LOG_DIR)/$(1).time $(OPENROAD) -log $(LOG_DIR)/$(1).log $(2)
+endef
+
+$(eval $(call run_stage,2_1_floorplan,flow/floorplan.tcl,$(FLOW_DIR)/1_synth.v,,))
+$(eval $(call run_stage,2_2_scan,flow/scan_swap.tcl,,$(STAMP_DIR)/2_1_floorplan,$(FLOW_DIR)/2_1_floorplan.odb))
+$(eval $(call run_stage,2_3_tapcell,flow/tapcell.tcl,,$(STAMP_DIR)/2_2_scan,$(FLOW_DIR)/2_2_scan.odb))
+$(eval $(call run_stage,2_4_pdn,flow/pdn.tcl,,$(STAMP_DIR)/2_3_tapcell,$(FLOW_DIR)/2_3_tapcell.odb))
+$(eval $(call run_stage,3_1_global_place,flow/global_place.tcl,,$(STAMP_DIR)/2_4_pdn,$(FLOW_DIR)/2_4_pdn.odb))
+$(eval $(call run_stage,3_2_repair,flow/repair_place.tcl,,$(STAMP_DIR)/3_1_global_place,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call run_stage,3_3_detail_place,flow/detail_place.tcl,flow/report_place.tcl,$(STAMP_DIR)/3_2_repair,$(FLOW_DIR)/3_2_repair.odb))
+
+floorplan: $(FLOW_DIR)/2_4_pdn.odb
+place: $(FLOW_DIR)/3_3_detail_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks of the placed design
+# ----------------------------------------------------------------------------
+
+checks: place
+	rm -f $(LOG_DIR)/checks.time
+	BUILD_DIR=$(FLOW_DIR) CHECK_MODE=func $(TIMED) $(LOG_DIR)/checks.time \
+	  $(OPENROAD) -log $(LOG_DIR)/check_placed_func.log scripts/check_placed.tcl
+	BUILD_DIR=$(FLOW_DIR) CHECK_MODE=shift $(TIMED) $(LOG_DIR)/checks.time \
+	  $(OPENROAD) -log $(LOG_DIR)/check_placed_shift.log scripts/check_placed.tcl
+	BUILD_DIR=$(FLOW_DIR) $(TIMED) $(LOG_DIR)/checks.time \
+	  $(OPENROAD) -log $(LOG_DIR)/check_targets.log scripts/check_targets.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/cuitzeo_mnc.toml
+CI_CHECKS      := lock,design,bench,coverage,mutants
+CI_DB          := $(FLOW_DIR)/3_1_global_place.odb
+
+# CI stops at global placement to stay near 20 minutes. Its own checks and
+# the early sign-off run read that database.
+ci: $(CI_DB)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=func \
+	  $(OPENROAD) -log $(LOG_DIR)/ci_check_placed_func.log scripts/check_placed.tcl
+	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=shift \
+	  $(OPENROAD) -log $(LOG_DIR)/ci_check_placed_shift.log scripts/check_placed.tcl
+	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) \
+	  $(OPENROAD) -log $(LOG_DIR)/ci_check_targets.log scripts/check_targets.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB)
+
+# Each check must fail on a database or SDC spoiled on purpose
+check-negative: place
+	BUILD_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES) scripts/check_negative.sh
+
+clean:
+	rm -rf $(FLOW_DIR) $(ORFS_DIR)
+
+FORCE:

@@ -1,0 +1,104 @@
+# ============================================================================
+# settings.tcl
+# Floorplan, power grid and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist holds 7,640 um2 of cells and the macros take
+# 5,770 um2, so 54% needs 24,830 um2. The nearest core at exactly 1.5:1 whose
+# height is a multiple of 2.16 um (see the margins) is 129.6 x 194.4 um, or
+# 25,194 um2 at a starting utilization of 53.2%.
+set core_width          129.6
+set core_height         194.4
+set target_utilization  0.54
+
+# Macro pins land on M4 tracks only at multiples of 0.048 um. A margin of
+# 2.16 um is a multiple of that pitch and of the row height, so macros can be
+# flush with both core edges. The die is 132.516 x 198.72 um (1.4996:1).
+set core_margin_x       1.458
+set core_margin_y       2.16
+
+set store_west_offset   21.6
+set store_channel       20.0
+set bank_gap            2.016
+set macro_halo          1.0
+set min_row_width       14.0
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+set pin_layer_west_east M4
+set pin_layer_south     M5
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.54
+set strap_m5_width      0.12
+set strap_m5_spacing    0.072
+set strap_m5_pitch      5.4
+set strap_m5_offset     1.0
+set mesh_width          1.6
+set mesh_spacing        1.6
+set mesh_pitch          21.6
+set mesh_offset         5.4
+
+# pdngen's default via arrays break the V6 and V8 spacing rules
+set cut_pitch_m5_m8     0.078
+set cut_pitch_m8_m9     0.114
+
+# ----------------------------------------------------------------------------
+# Taps and placement
+# ----------------------------------------------------------------------------
+
+set tap_distance        25
+set place_density       0.65
+set place_padding       1
+set tie_separation      5
+
+# Clock gates stay as instantiated. Scan flops may be resized.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin        0
+set max_utilization     70
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set core_scan_chains    15
+set ring_scan_chains    1
+set first_stage_pattern {\.stage1\M}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_estimate_layer   M5
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_buffers          {BUFx12_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 50
+set port_skew_limit        30
+set port_balance_rounds    3
+set port_balance_target    15
+set clock_delay_buffer     BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set hold_margin            10
+set hold_buffer_percent    25

@@ -1,0 +1,199 @@
+# ============================================================================
+# clock_targets.tcl
+# Port register clocks, clock slew and stall slack
+# ============================================================================
+
+source flow/load.tcl
+
+set database   $::env(CHECK_DB)
+set mode       $::env(CHECK_MODE)
+set corner     $::env(CHECK_CORNER)
+set sdc_dir    [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+set spef_dir   [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : "build/signoff/cuitzeo_mnc/parasitics"}]
+set skew_limit 30.0
+
+proc result {args} {
+  puts "RESULT $::mode $::corner [join $args { }]"
+}
+
+read_db $database
+read_libraries $corner
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Found before the SDC is read, so that case analysis of a mode does not
+# hide the functional data paths
+proc register_clock_pins {pins data_pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin lib_pin_name] ni $data_pins} continue
+    set inst [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} continue
+    lappend clock_pins [get_pins -of_objects $inst -filter "is_clock"]
+  }
+  return [lsort -unique $clock_pins]
+}
+
+set input_clock_pins [register_clock_pins \
+  [get_fanout -from [get_ports {eq_data[*] eq_valid eq_block_start}] -endpoints_only -flat] {D}]
+set output_clock_pins {}
+foreach pin [get_fanin -to [get_ports {fec_soft[*] fec_valid fec_block_start}] -startpoints_only -flat] {
+  set inst [get_cells -of_objects $pin -quiet]
+  if {$inst ne "" && [regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+    lappend output_clock_pins $pin
+  }
+}
+set output_clock_pins [lsort -unique $output_clock_pins]
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_dir/$mode.sdc
+source $::platform_dir/setRC.tcl
+
+set spef_files [glob -nocomplain $spef_dir/*.spef]
+set corner_files [lsearch -all -inline -nocase $spef_files "*$corner*"]
+if {[llength $corner_files] == 1} {
+  read_spef [lindex $corner_files 0]
+  result parasitics "extracted [lindex $corner_files 0]"
+} elseif {[llength $spef_files] == 1} {
+  read_spef [lindex $spef_files 0]
+  result parasitics "extracted [lindex $spef_files 0]"
+} elseif {[llength $spef_files] > 1} {
+  result error "cannot tell which of [llength $spef_files] SPEF files serves $corner"
+  exit 1
+} else {
+  estimate_parasitics -placement
+  result parasitics "estimated from placement"
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ----------------------------------------------------------------------------
+
+foreach group {input output} {
+  set pins [set ${group}_clock_pins]
+  set arrivals {}
+  set unclocked {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  set ${group}_arrivals $arrivals
+  result registers $group "[llength $pins], [llength $unclocked] without a clock arrival"
+  if {[llength $unclocked]} {
+    result miss "no clock arrives at [llength $unclocked] $group port registers, e.g. [lindex $unclocked 0]"
+  }
+}
+
+set all_arrivals [concat $input_arrivals $output_arrivals]
+if {[llength $input_arrivals] == 0 || [llength $output_arrivals] == 0} {
+  result error "port registers not found: [llength $input_arrivals] input, [llength $output_arrivals] output"
+} else {
+  set total 0.0
+  foreach entry $all_arrivals {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  set mean [expr {$total / [llength $all_arrivals]}]
+
+  foreach group {input output} {
+    set values [lsort -real -index 0 [set ${group}_arrivals]]
+    set sum 0.0
+    foreach entry $values {
+      set sum [expr {$sum + [lindex $entry 0]}]
+    }
+    set low  [lindex $values 0]
+    set high [lindex $values end]
+    result arrival $group [format "min %.1f max %.1f mean %.1f ps" \
+      [lindex $low 0] [lindex $high 0] [expr {$sum / [llength $values]}]]
+  }
+
+  set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $all_arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
+  }]] 0]
+  result skew [format "mean %.1f ps, worst %.1f ps from it at %s" $mean [lindex $worst 0] [lindex $worst 1]]
+  if {[lindex $worst 0] > $skew_limit} {
+    result miss [format "port register %s is %.1f ps from the mean arrival" [lindex $worst 1] [lindex $worst 0]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+
+set slew_limits {}
+foreach file [glob $sdc_dir/*.sdc] {
+  foreach line [split [exec cat $file] \n] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> limit]} {
+      lappend slew_limits $limit
+    }
+  }
+}
+
+if {[llength $slew_limits] == 0} {
+  result slew "the SDC sets no set_max_transition -clock_path, so clock-path slew is not checked"
+} else {
+  # The tightest limit is applied to every clock
+  set slew_limit [tcl::mathfunc::min {*}$slew_limits]
+  set clock_pins 0
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  foreach inst [get_cells *] {
+    foreach pin [get_pins -of_objects $inst] {
+      if {![sta::is_clock $pin]} continue
+      incr clock_pins
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $slew_limit} {
+        incr over
+      }
+    }
+  }
+  result slew [format "%d clock-tree pins, worst %.1f ps at %s, limit %s ps" \
+    $clock_pins $worst_slew $worst_pin $slew_limit]
+  if {$clock_pins == 0} {
+    result miss "no clock-tree pin found"
+  } elseif {$over} {
+    result miss [format "%d clock-tree pins over %s ps" $over $slew_limit]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup slack from the registered stall
+# ----------------------------------------------------------------------------
+
+if {$corner eq "ss"} {
+  set stall_registers [get_cells -quiet u_control.stall_*]
+  if {[llength $stall_registers] == 0} {
+    result error "no u_control.stall_* register found"
+  } else {
+    set ends [find_timing_paths -from $stall_registers -path_delay max -sort_by_slack -group_path_count 1]
+    if {[llength $ends] == 0} {
+      result error "no timed path starts at the stall registers"
+    } else {
+      set end [lindex [lsort -real -command {apply {{a b} {
+        expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}
+      }}} $ends] 0]
+      set slack [expr {[$end slack] * 1e12}]
+      result stall [format "%d registers, worst setup slack %.1f ps to %s" \
+        [llength $stall_registers] $slack [get_full_name [[$end path] pin]]]
+      if {$slack < 0} {
+        result miss [format "setup slack from the registered stall is %.1f ps" $slack]
+      }
+    }
+  }
+}
+
+result done
