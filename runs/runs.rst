@@ -1,0 +1,23 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of flow and sign-off runs
+.. ===========================================================================
+
+=====================
+Cuitzeo-MNC run table
+=====================
+
+Every run that decided something is listed below, in order. Slacks are setup
+at SS (0.63 V, 100 C) with the func SDC, 5% derates and 25 ps uncertainty;
+hold is at FF. Placement figures use estimated wire parasitics and ideal
+clocks. A dash means the stage was not reached or the figure not measured.
+
+============ ========== ===================== ========= ========= ========= ========== ====== =============
+Run          STAT_TAPS  Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area um²
+============ ========== ===================== ========= ========= ========= ========== ====== =============
+synth-taps   3, 6, 12   synthesis             -         -         -         -          -      7,640 (3)
+place-1      6          detailed placement    -33.0     -437.5    -         -          -      9,075
+place-2      3          detailed placement    -45.6     -648.7    -         -          -      8,706
+============ ========== ===================== ========= ========= ========= ========== ====== =============
+
+The records of these runs are in this folder under the run's name.
