@@ -96,7 +96,7 @@ foreach group {input output} {
 
 set all_arrivals [concat $input_arrivals $output_arrivals]
 if {[llength $input_arrivals] == 0 || [llength $output_arrivals] == 0} {
-  result error "port registers not found: [llength $input_arrivals] input, [llength $output_arrivals] output"
+  result error "no clock arrival to compare: [llength $input_arrivals] input and [llength $output_arrivals] output port registers are clocked"
 } else {
   set total 0.0
   foreach entry $all_arrivals {

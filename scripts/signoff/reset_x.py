@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+# The helper module is imported without leaving bytecode in the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import sim_models
 from sim_models import CheckError
@@ -41,7 +43,7 @@ def run():
         netlist = Path(arguments.netlist)
         if not netlist.exists():
             raise CheckError(f"{netlist} is missing")
-        sources = [netlist, sim_models.cell_models(work)] + macros
+        sources = [netlist, sim_models.cell_models(work, netlist)] + macros
     else:
         sources, notes = sim_models.rtl_sources(work)
         sources += [Path("sim/asap7_icg.v")] + macros
@@ -84,7 +86,8 @@ def run():
 
     first = re.search(r"^first unknown: (.*)$", output, re.M)
     figures = " ".join(f"{name}={count}" for name, count in unknown.items())
-    figures += f" (unknown samples over {core_samples} clk and {ring_samples} ring_clk cycles, {valid.group(1)} slots with fec_valid high)"
+    figures += (f" (unknown samples over {core_samples} clk and {ring_samples} ring_clk cycles,"
+                f" {valid.group(1)} slots with fec_valid high)")
     if first:
         figures += f"; first {first.group(1)}"
     if notes:

@@ -55,7 +55,7 @@ def delayed_inputs(module):
     return re.sub(r"^endmodule\b", assigns + "endmodule", module, flags=re.M)
 
 
-def cell_models(work):
+def cell_models(work, netlist=None):
     """Kit RVT cell models, copied for every threshold flavour, without specify."""
     primitives = []
     modules = []
@@ -78,6 +78,11 @@ def cell_models(work):
     for flavour in THRESHOLD_FLAVOURS:
         for module in modules:
             lines.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", module))
+
+    # Taps, fill and decap have no model and no function
+    if netlist:
+        used = set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\s", Path(netlist).read_text(), re.M))
+        lines += [f"module {name} ();\nendmodule" for name in sorted(used)]
 
     path = Path(work) / "asap7_cells.v"
     path.write_text("\n\n".join(lines) + "\n")
