@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: all synth floorplan place checks check-negative ci clean FORCE
+.PHONY: own-checks all synth floorplan place checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -124,7 +124,7 @@ CI_DB          := $(FLOW_DIR)/3_1_global_place.odb
 # CI stops at global placement to stay near 20 minutes. Its own checks and
 # the early sign-off run read that database.
 ci: $(CI_DB)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=func \
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_placed_func.log scripts/check_placed.tcl
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=shift \
@@ -141,3 +141,26 @@ clean:
 	rm -rf $(FLOW_DIR) $(ORFS_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------------
+
+# Every script runs, and the target fails if any of them missed
+OWN_DIR       := $(BUILD)/own_checks
+FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
+FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_CHAINS   ?= $(REPORT_DIR)/scan_chains.txt
+
+own-checks:
+	mkdir -p $(OWN_DIR)
+	status=0; \
+	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_rtl || status=1; \
+	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_synth \
+	  --netlist $(FLOW_DIR)/1_synth.v || status=1; \
+	python3 scripts/signoff/scan_shift.py --work $(OWN_DIR)/scan_shift \
+	  --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
+	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/signoff/layout_targets.tcl || status=1; \
+	python3 scripts/signoff/clock_targets.py --work $(OWN_DIR)/clock_targets --db $(FINAL_DB) \
+	  --jobs 3 || status=1; \
+	exit $$status

@@ -5,6 +5,8 @@
 
 source flow/load.tcl
 source flow/settings.tcl
+source flow/tree_constraints.tcl
+source flow/report_stage.tcl
 
 read_stage 3_4_scan_stitch ss
 read_constraints
@@ -50,6 +52,85 @@ dict for {clock_pin net} $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Balance of the clk leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the gated branches coarsely, and their flops
+# spread over about 120 ps. Each leaf net whose registers are early against
+# the median arrival gets a delay buffer ahead of them, one per round. Late leaves would need an earlier tap and are left as built.
+read_tree_constraints
+estimate_parasitics -placement
+
+proc delay_clock_pins {groups name} {
+  dict for {net pins} $groups {
+    insert_buffer -buffer_cell $::clock_delay_buffer -net [get_nets $net] -load_pins $pins \
+      -buffer_name $name -net_name $name
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# The target is fixed in the first round, so that it does not climb with
+# the delayed leaves
+set target [percentile [dict values [register_arrivals clk ss]] $leaf_balance_percentile]
+for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
+  set arrivals [register_arrivals clk ss]
+  set leaves [dict create]
+  dict for {register arrival} $arrivals {
+    set clock_pin [sta::find_pin $register/CLK]
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin $arrival
+  }
+  set early [dict create]
+  dict for {net entries} $leaves {
+    set pins {}
+    set times {}
+    foreach {pin arrival} $entries {
+      lappend pins $pin
+      lappend times $arrival
+    }
+    if {[mean $times] < $target - $leaf_balance_tolerance} {
+      dict set early $net $pins
+    }
+  }
+  puts [format "cts: leaf round %d, target %.1f ps, %d of %d leaf nets early" \
+    $round $target [dict size $early] [dict size $leaves]]
+  if {![dict size $early]} break
+  delay_clock_pins $early leaf_delay_$round
+}
+
+# ----------------------------------------------------------------------------
+# Port register balance
+# ----------------------------------------------------------------------------
+
+# Registers on the stream ports that are still early against the mean get
+# their own delay buffer
+set port_registers [concat \
+  [registers_from {eq_data[*] eq_valid eq_block_start}] \
+  [registers_from fec_stall] \
+  [registers_to {fec_soft[*] fec_valid fec_block_start}]]
+
+for {set round 0} {$round < $port_balance_rounds} {incr round} {
+  set arrivals [register_arrivals clk ss]
+  set average  [mean [dict values $arrivals]]
+  set early [dict create]
+  foreach register $port_registers {
+    if {![dict exists $arrivals $register]} continue
+    if {[dict get $arrivals $register] - $average < -$port_balance_target} {
+      set clock_pin [sta::find_pin $register/CLK]
+      dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+  }
+  puts "cts: port round $round, [llength [concat {*}[dict values $early]]] port registers early"
+  if {![dict size $early]} break
+  delay_clock_pins $early port_delay_$round
+}
+
+# ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
@@ -64,10 +145,9 @@ write_stage 4_1_cts
 # Tree report
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The reference registers of the port budgets moved with the new buffers
+read_tree_constraints
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
-source flow/report_stage.tcl
 report_stage 4_1_cts ss

@@ -30,6 +30,8 @@ proc clock_arrival {pin clock corner} {
 }
 
 proc register_arrivals {clock corner} {
+  # Arrivals are read from the timing graph, so it must be up to date
+  sta::worst_slack -max
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == input"] {
     if {![sta::is_clock [sta::find_pin [get_full_name $pin]]]} continue

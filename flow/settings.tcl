@@ -7,10 +7,10 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The synthesized netlist holds 7,640 um2 of cells and the macros take
-# 5,770 um2, so 54% needs 24,830 um2. The nearest core at exactly 1.5:1 whose
-# height is a multiple of 2.16 um (see the margins) is 129.6 x 194.4 um, or
-# 25,194 um2 at a starting utilization of 53.2%.
+# The synthesized netlist holds about 7,600 um2 of cells and the macros take
+# 5,770 um2, so 54% needs about 24,800 um2. The nearest core at exactly 1.5:1
+# whose height is a multiple of 2.16 um (see the margins) is 129.6 x 194.4 um,
+# or 25,194 um2 at a starting utilization of 53.1%.
 set core_width          129.6
 set core_height         194.4
 set target_utilization  0.54
@@ -92,6 +92,9 @@ set clock_buffers          {BUFx12_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 50
 set port_skew_limit        30
+set leaf_balance_rounds     4
+set leaf_balance_percentile 0.5
+set leaf_balance_tolerance  15
 set port_balance_rounds    3
 set port_balance_target    15
 set clock_delay_buffer     BUFx4_ASAP7_75t_L
@@ -102,3 +105,19 @@ set clock_delay_buffer     BUFx4_ASAP7_75t_L
 
 set hold_margin            10
 set hold_buffer_percent    25
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment            0.25
+set route_layer_adjustments     {M2 0.5 M3 0.3}
+set route_congestion_iterations 50
+set route_end_iteration         64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set image_width 600

@@ -136,9 +136,10 @@ foreach inst $macros {
   }
 }
 
-# Standard cells are legal only after detailed placement
-if {[string match *global_place* [file tail $database]]} {
-  puts "not checked: standard-cell legality, which detailed placement gives"
+# Standard cells are legal, and on the rails, only after detailed placement
+set legalized [expr {![string match *global_place* [file tail $database]]}]
+if {!$legalized} {
+  puts "not checked: standard-cell legality and rail contact, which detailed placement gives"
 } elseif {[catch {check_placement -verbose} message]} {
   fail "check_placement: $message"
 }
@@ -169,8 +170,9 @@ if {$unconnected >= 5} {
 # The grid tool needs a resistance on M8 and M9, which the platform leaves out
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set grid_scope [expr {$legalized ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
     fail "check_power_grid $net: $message"
   }
 }
