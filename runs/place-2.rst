@@ -48,3 +48,9 @@ distribution was then changed in the RTL (one-hot select flops per register
 group, separate step adders, window sums formed one stage early), which took
 synthesis slack in those units from -20 ps to +124 ps. Not run here: clock
 tree, routing and any corner but SS.
+
+Run place-3 repeated the flow on the changed RTL (57,649 cells, 8,445
+flops). Placement then met setup at SS with WNS +6.8 ps and TNS 0, the stall
+paths had +328.2 ps, and the region utilizations were 37.4% (west column),
+49.9% (under the store), 50.3% (store channel) and 45.5% (east column), at
+55.9% of the core.

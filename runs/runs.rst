@@ -18,6 +18,7 @@ Run          STAT_TAPS  Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Over
 synth-taps   3, 6, 12   synthesis             -         -         -         -          -      7,640 (3)
 place-1      6          detailed placement    -33.0     -437.5    -         -          -      9,075
 place-2      3          detailed placement    -45.6     -648.7    -         -          -      8,706
+place-3      3          detailed placement    +6.8      0.0       -         -          -      8,309
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
