@@ -599,6 +599,16 @@ M4 pins, and an M8/M9 mesh. The supply pins are on M9. Signals and clocks stay
 on M2 to M7. Static IR drop is held within 2% per rail, with 2.0 mW per
 256x64 macro and 0.5 mW for the history macro.
 
+The M8 and M9 mesh has a pitch of 21.6 um, with VDD and VSS straps 1.6 um
+wide and 1.6 um apart. The chip feeds the block through bump vias that land
+on the M9 straps, so sign-off feeds each rail at those points and not along
+whole straps. Each rail is modelled with a staggered bump field of 43.2 um
+across by 48 um up (rows at y = 26, 74, 122 and 170 um, on every second
+strap of the rail, alternating from row to row), twelve bumps per rail over
+the core. Each bump is a 16 um pad and is read as three points on its strap,
+at its centre and 6 um above and below. A denser field would lower the drop,
+so the figure is conservative for bump pitches up to 48 um.
+
 11.4 Clock
 ----------
 

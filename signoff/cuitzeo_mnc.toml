@@ -76,3 +76,88 @@ input_ns = [0.0, 2.5]
 name      = "ring_out_*"
 modes     = ["shift"]
 output_ns = [0.0, 2.5]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# Feed points model the bump vias: per rail a staggered bump field of
+# 43.2 x 48 um, each bump a 16 um pad read as three points on its M9 strap.
+[power]
+workload = "case=workload"
+sources.VDD = [
+  ["M9", 10.058, 20.0],
+  ["M9", 10.058, 26.0],
+  ["M9", 10.058, 32.0],
+  ["M9", 53.258, 20.0],
+  ["M9", 53.258, 26.0],
+  ["M9", 53.258, 32.0],
+  ["M9", 96.458, 20.0],
+  ["M9", 96.458, 26.0],
+  ["M9", 96.458, 32.0],
+  ["M9", 31.658, 68.0],
+  ["M9", 31.658, 74.0],
+  ["M9", 31.658, 80.0],
+  ["M9", 74.858, 68.0],
+  ["M9", 74.858, 74.0],
+  ["M9", 74.858, 80.0],
+  ["M9", 118.058, 68.0],
+  ["M9", 118.058, 74.0],
+  ["M9", 118.058, 80.0],
+  ["M9", 10.058, 116.0],
+  ["M9", 10.058, 122.0],
+  ["M9", 10.058, 128.0],
+  ["M9", 53.258, 116.0],
+  ["M9", 53.258, 122.0],
+  ["M9", 53.258, 128.0],
+  ["M9", 96.458, 116.0],
+  ["M9", 96.458, 122.0],
+  ["M9", 96.458, 128.0],
+  ["M9", 31.658, 164.0],
+  ["M9", 31.658, 170.0],
+  ["M9", 31.658, 176.0],
+  ["M9", 74.858, 164.0],
+  ["M9", 74.858, 170.0],
+  ["M9", 74.858, 176.0],
+  ["M9", 118.058, 164.0],
+  ["M9", 118.058, 170.0],
+  ["M9", 118.058, 176.0]
+]
+sources.VSS = [
+  ["M9", 6.858, 20.0],
+  ["M9", 6.858, 26.0],
+  ["M9", 6.858, 32.0],
+  ["M9", 50.058, 20.0],
+  ["M9", 50.058, 26.0],
+  ["M9", 50.058, 32.0],
+  ["M9", 93.258, 20.0],
+  ["M9", 93.258, 26.0],
+  ["M9", 93.258, 32.0],
+  ["M9", 28.458, 68.0],
+  ["M9", 28.458, 74.0],
+  ["M9", 28.458, 80.0],
+  ["M9", 71.658, 68.0],
+  ["M9", 71.658, 74.0],
+  ["M9", 71.658, 80.0],
+  ["M9", 114.858, 68.0],
+  ["M9", 114.858, 74.0],
+  ["M9", 114.858, 80.0],
+  ["M9", 6.858, 116.0],
+  ["M9", 6.858, 122.0],
+  ["M9", 6.858, 128.0],
+  ["M9", 50.058, 116.0],
+  ["M9", 50.058, 122.0],
+  ["M9", 50.058, 128.0],
+  ["M9", 93.258, 116.0],
+  ["M9", 93.258, 122.0],
+  ["M9", 93.258, 128.0],
+  ["M9", 28.458, 164.0],
+  ["M9", 28.458, 170.0],
+  ["M9", 28.458, 176.0],
+  ["M9", 71.658, 164.0],
+  ["M9", 71.658, 170.0],
+  ["M9", 71.658, 176.0],
+  ["M9", 114.858, 164.0],
+  ["M9", 114.858, 170.0],
+  ["M9", 114.858, 176.0]
+]
