@@ -161,3 +161,51 @@ sources.VSS = [
   ["M9", 114.858, 170.0],
   ["M9", 114.858, 176.0]
 ]
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous core reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous ring reset pin into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "with test_mode high the scan controller drives the resets straight through the bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2", "u_ring_reset.stage2"]
+reason = "each domain's synchronized reset is synchronized again into the other domain to clear its handshake state"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config.cfg_ack_toggle", "u_config.cfg_ask_toggle", "u_config.configured",
+          "u_config.snap_ack_toggle", "u_config.sticky", "u_ring.cfg_req_toggle", "u_ring.snap_req_toggle"]
+reason = "handshake toggles and slow status levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cfg_payload"]
+to     = ["u_config.config_scale", "u_config.config_threshold", "u_config.config_window",
+          "u_config.reload_flag", "u_config.restart_flag", "u_config.sticky"]
+reason = "configuration payload held from the request toggle until the synchronized acknowledge; loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snap_capture"]
+to     = ["u_ring.g_snapshot[*].group_value"]
+reason = "snapshot capture held from the acknowledge toggle until the next request; copied on the synchronized acknowledge"
