@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, floorplan and placement of cuitzeo_mnc
+# Build of cuitzeo_mnc from synthesis to GDS
 # ============================================================================
 
 SHELL      := /bin/bash
@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: own-checks all synth floorplan place checks check-negative ci clean FORCE
+.PHONY: own-checks all synth floorplan place cts route final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -99,6 +99,61 @@ $(eval $(call run_stage,3_3_detail_place,flow/detail_place.tcl,flow/report_place
 
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_3_detail_place.odb
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree, routing and finishing stages
+# ----------------------------------------------------------------------------
+
+TREE_COMMON := flow/tree_constraints.tcl flow/report_stage.tcl
+
+$(eval $(call run_stage,3_4_scan_stitch,flow/scan_stitch.tcl,,$(STAMP_DIR)/3_3_detail_place,$(FLOW_DIR)/3_3_detail_place.odb))
+$(eval $(call run_stage,4_1_cts,flow/cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/3_4_scan_stitch,$(FLOW_DIR)/3_4_scan_stitch.odb))
+$(eval $(call run_stage,4_2_repair_cts,flow/repair_cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_1_cts,$(FLOW_DIR)/4_1_cts.odb))
+$(eval $(call run_stage,5_1_global_route,flow/global_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_2_repair_cts,$(FLOW_DIR)/4_2_repair_cts.odb))
+$(eval $(call run_stage,5_2_detail_route,flow/detail_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/5_1_global_route,$(FLOW_DIR)/5_1_global_route.odb))
+$(eval $(call run_stage,6_1_fill,flow/fill.tcl,,$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
+$(eval $(call run_stage,6_final,flow/final.tcl,$(TREE_COMMON),$(STAMP_DIR)/6_1_fill,$(FLOW_DIR)/6_1_fill.odb))
+
+# The final stage writes its DEF, netlist and SPEF beside the database
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(REPORT_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
+	@test -f $@
+
+PYTHON_EXE    ?= python3
+GDS_EMPTY_OK  := fakeram.*
+
+$(STAMP_DIR)/6_gds: $(STAMP_DIR)/6_final FORCE | $(FLOW_DIR)/6_final.odb
+	$(call stamp,flow/gds.py $(STAMP_DIR)/6_final,$(GDS_EMPTY_OK))
+
+$(FLOW_DIR)/6_final.gds: $(STAMP_DIR)/6_gds | $(FLOW_DIR)/6_final.def
+	rm -f $(LOG_DIR)/6_gds.time
+	$(TIMED) $(LOG_DIR)/6_gds.time $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/6_final.def \
+	  --top cuitzeo_mnc --output $@ --allow-empty '$(GDS_EMPTY_OK)' > $(LOG_DIR)/6_gds.log
+	tail -1 $(LOG_DIR)/6_gds.log
+
+cts: $(FLOW_DIR)/4_2_repair_cts.odb
+route: $(FLOW_DIR)/5_2_detail_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+# The picture is rendered at full colour and then reduced to a palette, so
+# that it stays small enough for the README
+IMAGE := BUILD_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD)
+
+$(BUILD)/layout_placed.png: $(FLOW_DIR)/3_4_scan_stitch.odb flow/layout_image.tcl flow/png_palette.py
+	IMAGE_STAGE=3_4_scan_stitch IMAGE_FILE=$(REPORT_DIR)/layout_placed_full.png \
+	  $(IMAGE) -log $(LOG_DIR)/layout_placed.log flow/layout_image.tcl
+	python3 flow/png_palette.py $(REPORT_DIR)/layout_placed_full.png $@
+
+$(BUILD)/layout_routed.png: $(FLOW_DIR)/6_final.odb flow/layout_image.tcl flow/png_palette.py
+	IMAGE_STAGE=6_final IMAGE_FILE=$(REPORT_DIR)/layout_routed_full.png \
+	  $(IMAGE) -log $(LOG_DIR)/layout_routed.log flow/layout_image.tcl
+	python3 flow/png_palette.py $(REPORT_DIR)/layout_routed_full.png $@
+
+images: $(BUILD)/layout_placed.png $(BUILD)/layout_routed.png
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

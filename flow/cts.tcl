@@ -52,19 +52,22 @@ dict for {clock_pin net} $macro_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Balance of the clk leaves
+# Leaf balance
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the gated branches coarsely, and their flops
+# The tree builder balances the gated branches coarsely, and the clk flops
 # spread over about 120 ps. Each leaf net whose registers are early against
-# the median arrival gets a delay buffer ahead of them, one per round. Late leaves would need an earlier tap and are left as built.
+# a percentile of its clock's arrivals gets a delay buffer ahead of them, one
+# per round. Late leaves would need an earlier tap and are left as built.
+# ring_clk aims high, because its output registers are among its latest
+# and the clock has time to spare.
 read_tree_constraints
 estimate_parasitics -placement
 
 proc delay_clock_pins {groups name} {
   dict for {net pins} $groups {
     insert_buffer -buffer_cell $::clock_delay_buffer -net [get_nets $net] -load_pins $pins \
-      -buffer_name $name -net_name $name
+      -buffer_name ${name}_buffer -net_name ${name}_net
   }
   detailed_placement
   estimate_parasitics -placement
@@ -75,32 +78,33 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
-# The target is fixed in the first round, so that it does not climb with
-# the delayed leaves
-set target [percentile [dict values [register_arrivals clk ss]] $leaf_balance_percentile]
-for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
-  set arrivals [register_arrivals clk ss]
-  set leaves [dict create]
-  dict for {register arrival} $arrivals {
-    set clock_pin [sta::find_pin $register/CLK]
-    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin $arrival
-  }
-  set early [dict create]
-  dict for {net entries} $leaves {
-    set pins {}
-    set times {}
-    foreach {pin arrival} $entries {
-      lappend pins $pin
-      lappend times $arrival
+dict for {clock fraction} $leaf_balance_percentile {
+  # The target is fixed in the first round, so that it does not climb with
+  # the delayed leaves
+  set target [percentile [dict values [register_arrivals $clock ss]] $fraction]
+  for {set round 0} {$round < $leaf_balance_rounds} {incr round} {
+    set leaves [dict create]
+    dict for {register arrival} [register_arrivals $clock ss] {
+      set clock_pin [sta::find_pin $register/CLK]
+      dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin $arrival
     }
-    if {[mean $times] < $target - $leaf_balance_tolerance} {
-      dict set early $net $pins
+    set early [dict create]
+    dict for {net entries} $leaves {
+      set pins {}
+      set times {}
+      foreach {pin arrival} $entries {
+        lappend pins $pin
+        lappend times $arrival
+      }
+      if {[mean $times] < $target - $leaf_balance_tolerance} {
+        dict set early $net $pins
+      }
     }
+    puts [format "cts: %s leaf round %d, target %.1f ps, %d of %d leaf nets early" \
+      $clock $round $target [dict size $early] [dict size $leaves]]
+    if {![dict size $early]} break
+    delay_clock_pins $early ${clock}_leaf_delay_$round
   }
-  puts [format "cts: leaf round %d, target %.1f ps, %d of %d leaf nets early" \
-    $round $target [dict size $early] [dict size $leaves]]
-  if {![dict size $early]} break
-  delay_clock_pins $early leaf_delay_$round
 }
 
 # ----------------------------------------------------------------------------

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 
 repair_design -max_utilization $max_utilization
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent $hold_buffer_percent
 

@@ -105,9 +105,9 @@ set chains [concat [strip_chains $core_flops $core_scan_chains] \
 # Chain ends
 # ----------------------------------------------------------------------------
 
-# The last flop drives scan_out. A synchronizer first stage there would be
-# sampled asynchronously by the tester's capture, so such a flop changes
-# place with the nearest earlier flop that is not one.
+# A synchronizer's first stage can go metastable in capture, and as the
+# last flop it would drive scan_out directly. Such a flop changes place
+# with the nearest earlier flop that is not one.
 proc is_first_stage {inst} {
   return [regexp $::first_stage_pattern [$inst getName]]
 }
@@ -146,8 +146,8 @@ proc output_net {inst} {
   return $net
 }
 
-set chain_list [open $::build_dir/scan_chains.txt w]
-puts $chain_list [format "%-6s %-6s %s" chain order instance]
+set chain_list [open $::report_dir/scan_chains.txt w]
+puts $chain_list [format "# %-4s %-6s %s" chain order instance]
 
 set chain 0
 foreach order $chains {

@@ -78,33 +78,37 @@ set max_utilization     70
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set core_scan_chains    15
-set ring_scan_chains    1
-set first_stage_pattern {\.stage1\M}
+set core_scan_chains            15
+set ring_scan_chains            1
+set first_stage_pattern         {\.stage1\M}
 
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_estimate_layer   M5
-set clock_root_buffer      BUFx12_ASAP7_75t_L
-set clock_buffers          {BUFx12_ASAP7_75t_L}
-set clock_cluster_size     20
-set clock_cluster_diameter 50
-set port_skew_limit        30
-set leaf_balance_rounds     4
-set leaf_balance_percentile 0.5
-set leaf_balance_tolerance  15
-set port_balance_rounds    3
-set port_balance_target    15
-set clock_delay_buffer     BUFx4_ASAP7_75t_L
+set clock_estimate_layer        M5
+set clock_root_buffer           BUFx12_ASAP7_75t_L
+set clock_buffers               {BUFx12_ASAP7_75t_L}
+set clock_cluster_size          20
+set clock_cluster_diameter      50
+set port_skew_limit             30
+set leaf_balance_rounds         4
+set leaf_balance_percentile     {clk 0.5 ring_clk 0.9}
+set leaf_balance_tolerance      15
+set port_balance_rounds         3
+set port_balance_target         15
+set clock_delay_buffer          BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-set hold_margin            10
-set hold_buffer_percent    25
+# Margins on the estimates cover the change to extracted parasitics. With no
+# setup margin and 10 ps of hold margin, the first routed run ended 10 ps
+# short of setup at SS and 7 ps short of hold at FF.
+set tree_setup_margin           10
+set hold_margin                 20
+set hold_buffer_percent         25
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -119,5 +123,9 @@ set route_end_iteration         64
 # Finishing
 # ----------------------------------------------------------------------------
 
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set image_width 600
+# The filler placer matches each gap to the implant of the cells beside it,
+# so every threshold voltage needs its own fillers
+set fill_cells                  {FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+                                 FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+                                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set image_width                 600

@@ -1,0 +1,16 @@
+# ============================================================================
+# tree_constraints.tcl
+# Constraints and estimates once the clock tree is built
+# ============================================================================
+
+# Port budgets follow the mean clock arrival, so the SDC is read with the
+# tree in place. The flow leaves scan_en free, so that the scan paths between
+# flops get their hold repair. Signoff holds it by case analysis in each mode.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  unset_case_analysis [get_ports scan_en]
+  set_wire_rc -clock -layer $::clock_estimate_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use [get_lib_cells $::dont_use_cells]
+}
