@@ -72,6 +72,27 @@ name     = "ring_in_*"
 modes    = ["shift"]
 input_ns = [0.0, 2.5]
 
+# Scan ports get half of their chain clock's period; the core chains bind
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.423]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.423]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+
 [[timing.port]]
 name      = "ring_out_*"
 modes     = ["shift"]
@@ -179,12 +200,6 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset.stage1"]
 modes  = ["func"]
 reason = "asynchronous ring reset pin into its two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "with test_mode high the scan controller drives the resets straight through the bypass"
 
 [[crossing]]
 scheme = "synchroniser"
