@@ -86,12 +86,15 @@ The findings of the first review are listed below.
      - serious
      - Locked ring budgets bind in ``func``; shift SDC gives half the shift
        period.
-     - ``shift`` mode timing in the first full sign-off run
+     - ``shift`` mode timing in run route-1: every ring port path met in
+       ``shift`` at SS, TT and FF (the shift misses were on ``rst_n`` alone)
    * - R9
      - Abutted bank rows put opposite M4 supply stripes 0.048 um apart.
      - minor
      - Rows 2 um apart under a hard placement blockage.
-     - DRC in the first full sign-off run
+     - DRC in run route-1: no marker between the bank rows in the windows
+       checked (56 of 280); the two failing rules lie in the power grid's
+       M5 to M8 via stacks
    * - R10
      - A ring reset in mid-frame let the rest of a cut frame be read as a new
        frame.
