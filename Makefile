@@ -114,8 +114,11 @@ $(eval $(call run_stage,5_2_detail_route,flow/detail_route.tcl,$(TREE_COMMON),$(
 $(eval $(call run_stage,6_1_fill,flow/fill.tcl,,$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
 $(eval $(call run_stage,6_final,flow/final.tcl,$(TREE_COMMON),$(STAMP_DIR)/6_1_fill,$(FLOW_DIR)/6_1_fill.odb))
 
-# The final stage writes its DEF, netlist and SPEF beside the database
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(REPORT_DIR)/scan_chains.txt: $(FLOW_DIR)/6_final.odb
+# Files that a stage writes beside its database
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+	@test -f $@
+
+$(REPORT_DIR)/scan_chains.txt: $(FLOW_DIR)/3_4_scan_stitch.odb
 	@test -f $@
 
 PYTHON_EXE    ?= python3
