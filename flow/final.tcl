@@ -11,6 +11,19 @@ source flow/report_stage.tcl
 read_stage 6_1_fill {ss ff}
 global_connect
 
+# Hold and port buffers of the tree stage carry the name of the net they
+# drive, and yosys cannot read a netlist where a cell and a net share a name
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename "${name}_cell"
+    incr renamed
+  }
+}
+puts "final: $renamed cells renamed away from net names"
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
