@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: own-checks all synth floorplan place cts route final gds images checks check-negative ci clean FORCE
+.PHONY: signoff own-checks all synth floorplan place cts route final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -221,4 +221,15 @@ own-checks:
 	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/signoff/layout_targets.tcl || status=1; \
 	python3 scripts/signoff/clock_targets.py --work $(OWN_DIR)/clock_targets --db $(FINAL_DB) \
 	  --jobs 3 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run and the project's own scripts; both always run
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cuitzeo_mnc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
