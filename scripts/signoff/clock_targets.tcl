@@ -55,6 +55,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
 source $::platform_dir/setRC.tcl
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift the arrivals are read with scan_en free. The gate is transparent
+# there, so the clock path is the same one.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 set spef_files [glob -nocomplain $spef_dir/*.spef]
 set corner_files [lsearch -all -inline -nocase $spef_files "*$corner*"]
 if {[llength $corner_files] == 1} {

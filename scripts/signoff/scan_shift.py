@@ -56,6 +56,9 @@ def read_chains(path):
         if not text:
             continue
         fields = text.split(None, 2)
+        # The flow's chain list opens with a title row
+        if number == 1 and fields == ["chain", "order", "instance"]:
+            continue
         if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
             raise CheckError(f"{path}:{number}: cannot parse '{line}'")
         chain, order, instance = int(fields[0]), int(fields[1]), plain(fields[2])
