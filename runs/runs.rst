@@ -20,9 +20,11 @@ place-1      6          detailed placement    -33.0     -437.5    -         -   
 place-2      3          detailed placement    -45.6     -648.7    -         -          -      8,706
 place-3      3          detailed placement    +6.8      0.0       -         -          -      8,309
 route-1      3          GDS, whole sign-off   -10.2     -36.6     -6.6      0          0      9,385
+eco-1        3          failed in routing     -         -         -         -          -      -
+route-2      3          GDS, whole sign-off   -7.8      -8.7      +6.1      0          0      9,668
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
 
-For route-1 the DRC column is the router's count; the kit deck found 113
-markers in two rules (run record route-1).
+For route-1 and route-2 the DRC column is the router's count; the kit deck
+found 113 markers in two rules in each (run records route-1 and route-2).
