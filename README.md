@@ -17,25 +17,38 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures.
-Run names refer to `runs/runs.rst`; a dash means not measured yet.
+The table compares the specification's targets with the whole sign-off run
+on the routed database of run route-2 (RTL frozen at commit 56f11f0). Run
+records are in `runs/`; open items stand in `signoff/pending`.
 
-| Target                                   | Limit            | Measured        | Run       |
-|------------------------------------------|------------------|-----------------|-----------|
-| Core clock at SS 0.63 V 100 C, setup     | 846 ps, slack >= 0 | +6.8 ps (placed, estimated wires) | place-3 |
-| Hold at FF                               | slack >= 0       | -               | -         |
-| Setup slack from the registered stall    | >= 0             | +328.2 ps (placed) | place-3 |
-| Symbols per valid cycle                  | 12               | 12              | bench, workload |
-| Latency                                  | <= 460, constant | 454, constant over all runs | bench |
-| 40,000-cycle stall run mismatches        | 0                | 0 (50,384 cycles, 26% stalled) | bench, stalls |
-| Outline                                  | 1.5:1, long sides west and east | 129.6 x 194.4 um core | place-3 |
-| Starting utilization                     | 54%              | 53.1%           | place-3   |
-| SLVT share of cells                      | <= 35%           | 19.6% (synthesis) | place-3 |
-| Static IR drop per rail                  | <= 2%            | -               | -         |
-| Sign-off                                 | SIGNOFF PASS     | not yet run whole | -       |
+| Target                                    | Limit                  | Measured                             | Source          |
+|-------------------------------------------|------------------------|--------------------------------------|-----------------|
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | -7.8 ps, 2 endpoints (missed)        | route-2 sign-off |
+| Setup in shift at SS                      | slack >= 0             | -213 ps, reset pins (missed)         | route-2 sign-off |
+| Hold at FF, both modes                    | slack >= 0             | +6.1 ps (met)                        | route-2 sign-off |
+| Setup slack from the registered stall, SS | >= 0                   | +189.5 ps (met)                      | clock_targets, route-1 |
+| Port registers against the mean arrival   | within 30 ps           | 14.8 ps (met)                        | clock_targets, route-1 |
+| Clock-pin slew at TT                      | <= 60 ps               | 123.9 ps on 11 ring_clk pins (missed) | route-2 sign-off |
+| Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
+| Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
+| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,384 cycles (met)           | bench, stalls   |
+| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
+| Starting utilization                      | 54%                    | 53.1%, 61.8% routed                  | place-3, route-2 |
+| SLVT share of cells                       | <= 35%                 | 13.5% (met)                          | layout_targets, route-1 |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-2 sign-off |
+| Static IR drop per rail                   | <= 2%                  | 2.82% VDD, 2.56% VSS (missed)        | route-2 sign-off |
+| DRC                                       | no new class of error  | 113 markers in 2 grid rules (missed) | route-2 sign-off |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF FAIL, 23 checks pass         | route-2 sign-off |
 
-The design is not signed off. The full sign-off run, the clock tree and
-routing are still open.
+The design is not signed off. Bench, coverage, mutants, gate-level
+simulation, equivalence, RTL match, structure, crossings, placement, grid,
+routing, LVS, power and the port and exception checks pass. The misses are
+setup by 7.8 ps, the reset pins in shift mode, seven slow pins and two
+unbuffered reset ports, the ring clock's leaf slew, the IR drop, and two DRC
+rules in the power grid's via stacks. The figures that rest on the SRAMs'
+typical-only views (paths through the macros, their power) are estimates.
+The project's own scripts (four-state reset, scan shift of all 16 chains,
+layout and clock targets) pass on the route-1 database.
 
 ## Test command
 
@@ -46,7 +59,9 @@ mutant checks on the RTL, synthesizes the block, takes it through floorplan,
 scan flop swap, power grid and global placement, checks the placed database
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets) and runs `signoff run --early` on
-it. `.ci/run` calls it.
+it. `.ci/run` calls it. A clean clone took 20 minutes on 8 threads.
+`make signoff` builds the block to GDS and runs the whole sign-off command
+and the project's own scripts (about two hours, mostly detailed routing).
 
 ## Required tools
 
