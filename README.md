@@ -26,15 +26,15 @@ records are in `runs/`; open items stand in `signoff/pending`.
 | Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | -7.8 ps, 2 endpoints (missed)        | route-2 sign-off |
 | Setup in shift at SS                      | slack >= 0             | -213 ps, reset pins (missed)         | route-2 sign-off |
 | Hold at FF, both modes                    | slack >= 0             | +6.1 ps (met)                        | route-2 sign-off |
-| Setup slack from the registered stall, SS | >= 0                   | +189.5 ps (met)                      | clock_targets, route-1 |
-| Port registers against the mean arrival   | within 30 ps           | 14.8 ps (met)                        | clock_targets, route-1 |
+| Setup slack from the registered stall, SS | >= 0                   | +193.0 ps (met)                      | clock_targets, route-2 |
+| Port registers against the mean arrival   | within 30 ps           | 14.8 ps (met)                        | clock_targets, route-2 |
 | Clock-pin slew at TT                      | <= 60 ps               | 123.9 ps on 11 ring_clk pins (missed) | route-2 sign-off |
 | Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
 | Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
 | 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,384 cycles (met)           | bench, stalls   |
 | Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
 | Starting utilization                      | 54%                    | 53.1%, 61.8% routed                  | place-3, route-2 |
-| SLVT share of cells                       | <= 35%                 | 13.5% (met)                          | layout_targets, route-1 |
+| SLVT share of cells                       | <= 35%                 | 12.7% (met)                          | layout_targets, route-2 |
 | Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-2 sign-off |
 | Static IR drop per rail                   | <= 2%                  | 2.82% VDD, 2.56% VSS (missed)        | route-2 sign-off |
 | DRC                                       | no new class of error  | 113 markers in 2 grid rules (missed) | route-2 sign-off |
@@ -47,8 +47,10 @@ setup by 7.8 ps, the reset pins in shift mode, seven slow pins and two
 unbuffered reset ports, the ring clock's leaf slew, the IR drop, and two DRC
 rules in the power grid's via stacks. The figures that rest on the SRAMs'
 typical-only views (paths through the macros, their power) are estimates.
-The project's own scripts (four-state reset, scan shift of all 16 chains,
-layout and clock targets) pass on the route-1 database.
+The project's own scripts (four-state reset on the RTL and the synthesized
+netlist, scan shift of all 16 chains of the routed netlist, layout and clock
+targets) pass on the route-2 database; the clock targets read parasitics
+estimated from placement, not extracted ones.
 
 ## Test command
 
