@@ -115,3 +115,8 @@ max    = 460
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Frozen outline: a die of 132.516 x 198.720 um around the 1.5:1 core
+[[goal]]
+figure = "die_area_um2"
+max    = 26334
