@@ -65,6 +65,76 @@ proc pin_centre {iterm} {
                [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Largest Manhattan distance from a leaf's driver to one of its sinks, in um
+proc leaf_span {net} {
+  lassign [pin_centre [leaf_driver $net]] driver_x driver_y
+  set span 0.0
+  foreach iterm [leaf_sinks $net] {
+    lassign [pin_centre $iterm] x y
+    set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  return $span
+}
+
+# Groups of a leaf's sinks, each within the diameter of the sink farthest
+# from the driver that is still free, as {{x y} {pin names}}
+proc sink_groups {net diameter} {
+  lassign [pin_centre [leaf_driver $net]] driver_x driver_y
+  set free {}
+  foreach iterm [leaf_sinks $net] {
+    lassign [pin_centre $iterm] x y
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend free [list $name $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  set groups {}
+  while {[llength $free]} {
+    set free [lsort -real -decreasing -index 3 $free]
+    lassign [lindex $free 0] - seed_x seed_y
+    set members {}
+    set rest {}
+    foreach sink $free {
+      lassign $sink name x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+        lappend members $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set names {}
+    foreach sink $members {
+      lassign $sink name x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend names $name
+    }
+    set count [llength $members]
+    lappend groups [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $names]
+    set free $rest
+  }
+  return $groups
+}
+
 # A clock gate stays ICGx1, so one whose output slew nears the limit drives
 # its macro or registers through a clock buffer beside it
 foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ ICGx*"] -filter "direction == output"] {
@@ -88,23 +158,60 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
   set leaf [get_nets -of_objects $pin]
   dict set far_leaves [[sta::sta_to_db_net $leaf] getName] $leaf
 }
+
+# The ring's output registers sit at the south pins, and the rest of the ring
+# by its consumers 100 um and more to the north. The tree can give one leaf
+# registers from both ends, so a ring_clk leaf whose sinks reach past the span
+# limit is split as well.
+dict for {clock limit} $leaf_span_limit {
+  set clock_registers [dict create]
+  foreach cell [all_registers -clock $clock] {
+    dict set clock_registers [sta::sta_to_db_inst $cell] 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    set ours 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $clock_registers [$iterm getInst]]} {
+        set ours 1
+        break
+      }
+    }
+    if {!$ours || [leaf_span $net] <= $limit} continue
+    dict set far_leaves [$net getName] $clock
+  }
+}
+
+# Each far leaf is split into groups no wider than the cluster diameter, and
+# every group gets its own buffer at its centre
 dict for {name leaf} $far_leaves {
   set net [$block findNet $name]
-  set count 0
-  set x 0.0
-  set y 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr count
-    lassign [pin_centre $iterm] pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
   regsub -all {[^A-Za-z0-9_]+} $name _ stem
-  insert_buffer -net $leaf -buffer_cell $clock_root_buffer \
-    -location [list [expr {$x / $count}] [expr {$y / $count}]] \
-    -buffer_name ${stem}_near_buffer -net_name ${stem}_near
-  puts "cts: $name buffered at its $count registers"
+  set groups [sink_groups $net $clock_cluster_diameter]
+  if {[llength $groups] == 1} {
+    lassign [lindex $groups 0] centre sinks
+    insert_buffer -net [get_nets -of_objects [sta::find_pin [lindex $sinks 0]]] \
+      -buffer_cell $clock_root_buffer -location $centre \
+      -buffer_name ${stem}_near_buffer -net_name ${stem}_near
+    puts "cts: $name buffered at its [llength $sinks] sinks"
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group centre sinks
+    set pins {}
+    foreach sink $sinks {
+      lappend pins [sta::find_pin $sink]
+    }
+    insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -buffer_cell $clock_root_buffer -location $centre \
+      -buffer_name ${stem}_group${index}_buffer -net_name ${stem}_group${index}
+    puts [format "cts: %s group %d of %d sinks buffered at %.1f %.1f" \
+      $name $index [llength $sinks] {*}$centre]
+    incr index
+  }
 }
 detailed_placement
 

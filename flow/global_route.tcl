@@ -10,6 +10,7 @@ source flow/report_stage.tcl
 
 read_stage 4_2_repair_cts {ss ff}
 read_tree_constraints
+tighten_input_hold
 
 # ----------------------------------------------------------------------------
 # Routing

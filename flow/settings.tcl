@@ -103,6 +103,7 @@ set clock_root_buffer           BUFx12_ASAP7_75t_L
 set clock_buffers               {BUFx12_ASAP7_75t_L}
 set clock_cluster_size          20
 set clock_cluster_diameter      50
+set leaf_span_limit             {ring_clk 50}
 set port_skew_limit             30
 set leaf_balance_rounds         4
 set leaf_balance_percentile     {clk 0.5 ring_clk 0.9}
@@ -126,6 +127,7 @@ set gate_slew_limit             150
 set tree_setup_margin           10
 set hold_margin                 20
 set hold_buffer_percent         25
+set port_hold_margin            10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -14,3 +14,12 @@ proc read_tree_constraints {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   set_dont_use [get_lib_cells $::dont_use_cells]
 }
+
+# The block is timed again at the top from its model or flat, where hold at
+# the input ports can read a few ps worse. The repair stages see those inputs
+# arrive early by the port hold margin, which sign-off does not.
+proc tighten_input_hold {} {
+  set reference [at_mean_arrival clk]
+  set_input_delay {*}$reference -min [expr {-$::port_hold_margin}] \
+    [get_ports {eq_data[*] eq_valid eq_block_start fec_stall}]
+}
