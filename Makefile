@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: signoff own-checks all synth floorplan place cts route eco final gds images checks check-negative ci clean FORCE
+.PHONY: record-reports signoff own-checks all synth floorplan place cts route eco final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -240,4 +240,31 @@ signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cuitzeo_mnc $(if $(filter 1,$(RECORD)),--record) \
 	  || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Run record figures
+# ----------------------------------------------------------------------------
+
+# Leaf span and clock-pin slew of both clocks at every corner, and the worst
+# paths and port groups at SS and FF, on sign-off's own parasitics
+PARASITICS_DIR ?= $(BUILD)/signoff/cuitzeo_mnc/parasitics
+RECORD_DIR     := $(REPORT_DIR)/record
+
+record-reports:
+	mkdir -p $(RECORD_DIR)
+	status=0; \
+	for corner in ss tt ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  TREE_DB=$(FINAL_DB) TREE_SPEF=$(PARASITICS_DIR)/$$upper.spef TREE_CORNER=$$corner \
+	    $(OPENROAD) -log $(RECORD_DIR)/tree_$$corner.log scripts/report_tree.tcl > /dev/null; \
+	  grep -c '^TREE' $(RECORD_DIR)/tree_$$corner.log | grep -qx 2 || status=1; \
+	done; \
+	for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  PATHS_DB=$(FINAL_DB) PATHS_SPEF=$(PARASITICS_DIR)/$$upper.spef PATHS_CORNER=$$corner \
+	    $(OPENROAD) -log $(RECORD_DIR)/paths_$$corner.log scripts/report_paths.tcl > /dev/null; \
+	  grep -q '^CLOCK func' $(RECORD_DIR)/paths_$$corner.log || status=1; \
+	done; \
+	grep -h '^TREE\|^PATH\|^PORT\|^CLOCK' $(RECORD_DIR)/*.log | tee $(RECORD_DIR)/summary.txt; \
 	exit $$status

@@ -588,15 +588,20 @@ The six store macros form three rows (banks) of two columns, flush with the
 north edge. The lo column is mirrored so that its pins face east, and the hi
 column faces west, into a 20 um channel that holds the store's write
 registers, read capture and read select. The bank rows are 2 um apart under a
-hard placement blockage, because abutted macros put opposite M4 supply
-stripes 0.048 um apart against a 0.072 um rule. Write data crosses the lo
-column and read data crosses the hi column on M5 to M7, above the macros' M1
-to M4 obstruction. The history macro is flush with the south edge, below the
-store, next to the ring and clock pins, with the window unit beside it. The
-solver sits at the south end of the east column, beside the parameter copies
-that it feeds. Elsewhere macros sit flush with the core edge or have at least
-14 um of rows beside them, and no macro is rotated by 90 degrees, because
-their pins are on M4.
+hard placement blockage, because abutted macros put opposite M4 supply stripes
+0.048 um apart against a 0.072 um rule. Write data crosses the lo column and
+read data crosses the hi column on M5 to M7, above the macros' M1 to M4
+obstruction. The history macro is flush with the south edge, below the store,
+next to the ring and clock pins, with the window unit beside it. The solver
+sits at the south end of the east column, beside the parameter copies that it
+feeds. The ring's port registers sit at its pins on the south edge. The rest
+of the ring (node, register file and snapshot, about 600 registers) is placed
+by its consumers, in the channel and south of the store, 80 to 200 um north of
+the pins. About 950 of its connections to other units' registers lead there,
+to the core configuration, the solver, the lanes and the statistics (run
+route-4). Elsewhere macros sit flush with the core edge or have at least 14 um
+of rows beside them, and no macro is rotated by 90 degrees, because their pins
+are on M4.
 
 11.3 Power
 ----------
@@ -646,9 +651,12 @@ the spreading resistance of the first grid's 21.6 um mesh, which dropped
 ``clk`` enters at the south edge. Its tree has a trunk to the four regions,
 ICGs as the second level, and the SRAM clock pins hung on the register tree
 after it is built. The input and output port registers are balanced to within
-30 ps of the mean arrival. ``ring_clk`` has its own tree. LVT is the main
-threshold voltage, SLVT is used on critical paths up to 35% of cells, and RVT
-is allowed.
+30 ps of the mean arrival. ``ring_clk`` has its own tree. Because the ring's
+registers lie at both ends of the die, a ``ring_clk`` leaf may reach at most
+50 um from its buffer. A longer leaf, or any leaf with a clock pin over 60 ps
+in the flow's estimate at SS, is split into groups of 50 um, each driven by
+its own buffer at its centre. LVT is the main threshold voltage, SLVT is used
+on critical paths up to 35% of cells, and RVT is allowed.
 
 12. RTL freeze
 ==============

@@ -148,9 +148,9 @@ foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ ICGx*"] -fil
 }
 estimate_parasitics -placement
 
-# Leaf nets that the tree left unbuffered behind a gate get a buffer at the
-# centre of their registers. The clock pin limit holds at TT, where these pins
-# read about 15% below their SS slew.
+# Leaf nets with a clock pin over the leaf slew limit, mostly those that the
+# tree left unbuffered behind a gate, get a buffer at the centre of their
+# registers
 set far_leaves [dict create]
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
   if {[get_property $pin slew_max] <= $leaf_slew_limit} continue

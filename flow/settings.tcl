@@ -112,9 +112,11 @@ set port_balance_rounds         3
 set port_balance_target         15
 set clock_delay_buffer          BUFx4_ASAP7_75t_L
 
-# Clock pin slew is limited to 60 ps at TT and reads about 15% higher at SS.
-# Clock gate outputs are held well under the 320 ps pin limit.
-set leaf_slew_limit             60
+# Clock pin slew is limited to 60 ps at TT. Routed, a pin read 6% above the
+# flow's SS estimate at the end of the tree stage (59.8 ps for 56.4 in run
+# route-4), so leaves are buffered from 50 ps in that estimate. Clock gate
+# outputs are held well under the 320 ps pin limit.
+set leaf_slew_limit             50
 set gate_slew_limit             150
 
 # ----------------------------------------------------------------------------

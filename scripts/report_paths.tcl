@@ -36,9 +36,14 @@ proc path_units {path_end} {
 # Worst paths
 # ----------------------------------------------------------------------------
 
+# Five a path group are found, and the five worst of all are kept
 foreach {side label} {max setup min hold} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-  foreach path $paths {
+  set ranked {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1] {
+    lappend ranked [list [$path slack] $path]
+  }
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 4] {
+    set path [lindex $entry 1]
     puts [format "PATH %s %s %s %.1f ps from %s to %s via %s" $mode $corner $label \
       [expr {[$path slack] * 1e12}] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]] [path_units $path]]
