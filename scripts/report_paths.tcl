@@ -12,8 +12,11 @@ set spef     $::env(PATHS_SPEF)
 set corner   $::env(PATHS_CORNER)
 set mode     [expr {[info exists ::env(PATHS_MODE)] ? $::env(PATHS_MODE) : "func"}]
 
+# The SDC picks its reference registers from the extracted tree, and the
+# parasitics are read again once its loads are set, as sign-off does
 read_db $database
 read_libraries $corner
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 read_spef $spef

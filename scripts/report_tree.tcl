@@ -11,6 +11,9 @@ set corner   $::env(TREE_CORNER)
 
 read_db $database
 read_libraries $corner
+if {$spef ne ""} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
