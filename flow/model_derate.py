@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # model_derate.py
-# Derate on the load part of model output delays
+# Model output tables anchored at the SDC load
 # ============================================================================
 
 import argparse
@@ -25,7 +25,8 @@ def interpolate(axis, values, point):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("library")
-    parser.add_argument("--factor", type=float, required=True)
+    parser.add_argument("--load", type=float, required=True, help="output load of the SDC")
+    parser.add_argument("--factor", type=float, required=True, help="derate of the driver's load delay")
     arguments = parser.parse_args()
 
     text = open(arguments.library).read()
@@ -34,9 +35,8 @@ def main():
         print(f"model_derate: {arguments.library} has no output pins", file=sys.stderr)
         return 1
 
-    # The tool writes each output table as the annotated arrival at the pin's
-    # own load plus the driver's library delay for the rest, so only that
-    # rest is derated here
+    # The table at the pin's own load is the annotated arrival at the SDC
+    # load. The driver's delay from the SDC load to each load is derated.
     pieces = []
     last = 0
     tables = 0
@@ -48,7 +48,8 @@ def main():
             axis = [float(value) for value in match.group(2).split(",")]
             values = [float(value) for value in match.group(3).split(",")]
             base = interpolate(axis, values, own_load)
-            scaled = [base + arguments.factor * (value - base) for value in values]
+            anchor = interpolate(axis, values, own_load + arguments.load)
+            scaled = [base + arguments.factor * (value - anchor) for value in values]
             return match.group(1) + ",".join(f"{value:.5f}" for value in scaled) + match.group(4)
 
         block, count = TABLE.subn(derate, text[pin.start():end])
@@ -62,7 +63,8 @@ def main():
         print(f"model_derate: {arguments.library} has no output delay tables", file=sys.stderr)
         return 1
     open(arguments.library, "w").write("".join(pieces))
-    print(f"model_derate: {tables} output delay tables of {len(pins)} pins derated by {arguments.factor}")
+    print(f"model_derate: {tables} output delay tables of {len(pins)} pins anchored at {arguments.load} "
+          f"and derated by {arguments.factor}")
     return 0
 
 

@@ -29,13 +29,19 @@ if {$view eq "liberty"} {
   read_stage 6_final $corner
   read_spef -corner $corner $::build_dir/6_final.spef
 
-  # The model is written without the port driving cells and loads. A driving
-  # cell's delay on the clock port would enter every arc, and the integrator's
-  # own clock tree drives that port. The tool adds each output load to a delay
-  # that already holds the SDC load, which counts the load twice.
-  foreach command {set_driving_cell set_load} {
-    rename $command project_$command
-    proc $command {args} {}
+  # The model is written without the port driving cells. A driving cell's
+  # delay on the clock port would enter every arc, and the integrator's own
+  # clock tree drives that port.
+  rename set_driving_cell project_set_driving_cell
+  proc set_driving_cell {args} {}
+
+  # The output load of the SDC is kept by value for the output tables below
+  set output_loads {}
+  rename set_load project_set_load
+  proc set_load {args} {
+    upvar #0 output_loads output_loads
+    lappend output_loads [lsearch -inline -regexp $args {^[0-9.]+$}]
+    project_set_load {*}$args
   }
 
   # The derates of the SDC are kept by name, because write_timing_model sets
@@ -87,8 +93,15 @@ if {$view eq "liberty"} {
   write_timing_model -library_name ${design}_$corner -cell_name $design \
     $::build_dir/${design}_$corner.lib
 
-  # The output tables add the driver's own library delay for each external
-  # load, which no annotation reaches, so its derate is applied there
+  # Each output table is the arrival at the SDC load, wire included, plus the
+  # driver's library delay for the whole external load once more. The tables
+  # are shifted back by that delay, so that they hold the arrival exactly at
+  # the SDC load, and the driver's part for other loads, which no annotation
+  # reaches, is derated.
+  if {[llength [lsort -unique $output_loads]] != 1} {
+    error "views: the model needs one output load in the SDC, found '$output_loads'"
+  }
+  set output_load [lindex $output_loads 0]
   foreach side {early late} {
     set cell_derate($side) 1.0
   }
@@ -98,7 +111,8 @@ if {$view eq "liberty"} {
       set cell_derate($side) $factor
     }
   }
-  puts [exec python3 flow/model_derate.py $::build_dir/${design}_$corner.lib --factor $cell_derate(late)]
+  puts [exec python3 flow/model_derate.py $::build_dir/${design}_$corner.lib \
+    --load $output_load --factor $cell_derate(late)]
 
   # A model arc holds one delay, the late one. The early companion is written
   # from early delays on both sides and lends only its output tables, so
@@ -108,7 +122,7 @@ if {$view eq "liberty"} {
   puts [exec python3 flow/sdf_derate.py $nominal_sdf $early_sdf --early {*}$derate_options]
   read_sdf $early_sdf
   write_timing_model -library_name ${design}_${corner}_early -cell_name $design $early_raw
-  puts [exec python3 flow/model_derate.py $early_raw --factor $cell_derate(early)]
+  puts [exec python3 flow/model_derate.py $early_raw --load $output_load --factor $cell_derate(early)]
   puts [exec python3 flow/model_early.py $::build_dir/${design}_$corner.lib $early_raw \
     $::build_dir/${design}_${corner}_early.lib --library-name ${design}_${corner}_early]
   file delete $nominal_sdf $derated_sdf $early_sdf $early_raw

@@ -31,6 +31,12 @@ JUDGED = {
     "clock_to_output_max": -1,
     "clock_to_output_min": +1,
 }
+# Away from the SDC load the output tables follow the driver's library
+# table, so these are reported and not judged
+REPORTED = {
+    "clock_to_output_max@20": -1,
+    "clock_to_output_min@20": +1,
+}
 
 
 def read_figures(path):
@@ -118,7 +124,7 @@ def main():
     # Every figure of the flat block must exist in the model and the reverse
     for key in sorted(set(flat) | set(model)):
         port, figure, transition = key
-        if figure not in JUDGED:
+        if figure not in JUDGED and figure not in REPORTED:
             continue
         if group_of(port) is None:
             failures.append(f"{port} is in no port group")
@@ -130,9 +136,9 @@ def main():
     rows = []
     for group, direction, pattern in GROUPS:
         figures = ["setup_required", "hold_required"] if direction == "input" \
-            else ["clock_to_output_max", "clock_to_output_min"]
+            else ["clock_to_output_max", "clock_to_output_min"] + list(REPORTED)
         for figure in figures:
-            sign = JUDGED[figure]
+            sign = JUDGED.get(figure, REPORTED.get(figure))
             worst_flat = worst_model = None
             largest = None
             for (port, name, transition), flat_value in flat.items():
@@ -148,7 +154,7 @@ def main():
                     worst_flat = flat_slack if worst_flat is None else min(worst_flat, flat_slack)
                     worst_model = model_slack if worst_model is None else min(worst_model, model_slack)
                 else:
-                    pick = max if figure.endswith("_max") else min
+                    pick = max if "_max" in figure else min
                     worst_flat = flat_value if worst_flat is None else pick(worst_flat, flat_value)
                     worst_model = model_value if worst_model is None else pick(worst_model, model_value)
                 difference = sign * (model_value - flat_value)
@@ -158,6 +164,8 @@ def main():
                 failures.append(f"{group} {figure}: no figure on either side")
                 continue
             verdict = "ok" if abs(largest[0]) <= arguments.tolerance else "FAIL"
+            if figure in REPORTED and verdict == "FAIL":
+                verdict = "noted"
             if verdict == "FAIL":
                 failures.append(f"{group} {figure}: model differs by {largest[0]:+.1f} ps at {largest[1]}")
             rows.append((group, figure, arguments.corner, worst_flat, worst_model, largest[0], largest[1], verdict))

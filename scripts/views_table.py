@@ -12,6 +12,8 @@ FIGURES = {
     "hold_required": "hold slack",
     "clock_to_output_max": "clock to output, late",
     "clock_to_output_min": "clock to output, early",
+    "clock_to_output_max@20": "clock to output, late, 20 fF",
+    "clock_to_output_min@20": "clock to output, early, 20 fF",
 }
 
 

@@ -199,5 +199,20 @@ foreach port $output_ports {
     figure $name clock_to_output_min $transition [port_arrival $name $transition min]
   }
 }
+
+# Output delays once more at twice the SDC load, away from the load at which
+# the model's output tables are anchored. The path iterator reads stale
+# arrivals, so the search is brought up to date first.
+set second_load 20
+set_load $second_load $output_ports
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+foreach port $output_ports {
+  set name [get_full_name $port]
+  foreach transition {rise fall} {
+    figure $name clock_to_output_max@$second_load $transition [port_arrival $name $transition max]
+    figure $name clock_to_output_min@$second_load $transition [port_arrival $name $transition min]
+  }
+}
 close $stream
 puts "views_timing: $side figures at $corner written to $output"
