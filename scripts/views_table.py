@@ -51,7 +51,7 @@ def main():
     table = []
     for corner, group, figure in keys:
         flat = next(rows[(corner, group, figure)][0] for _, rows in columns if (corner, group, figure) in rows)
-        cells = [corner.upper(), group.replace("*", "\\*"), FIGURES[figure], flat]
+        cells = [corner.upper(), f"``{group}``", FIGURES[figure], flat]
         for _, rows in columns:
             if (corner, group, figure) in rows:
                 _, difference, verdict = rows[(corner, group, figure)]

@@ -79,8 +79,10 @@ it. `.ci/run` calls it. A clean clone took 16 minutes on 8 threads.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
-SPEF: an abstract LEF, a Liberty model at SS, TT and FF, and the SDC of each
-mode.
+SPEF: an abstract LEF, a Liberty model at SS, TT and FF with an early
+companion for hold analysis, and the SDC of each mode. `make views-check`
+reads the abstract back against the final DEF and times each model in a
+wrapper against flat timing of the block (run record views-1).
 
 ## Required tools
 
