@@ -20,7 +20,7 @@ $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 	@test -f $@
 
 $(STAMP_DIR)/6_views: $(STAMP_DIR)/6_final FORCE | $(FLOW_DIR)/6_final.odb
-	$(call stamp,flow/views.tcl flow/sdf_derate.py flow/model_derate.py flow/model_early.py flow/load.tcl $(SDC_FILES) $(STAMP_DIR)/6_final,$(VIEW_CORNERS) $(VIEW_MODES))
+	$(call stamp,flow/views.tcl flow/sdf_derate.py flow/model_derate.py flow/model_early.py flow/model_supplies.py flow/load.tcl $(SDC_FILES) $(STAMP_DIR)/6_final,$(VIEW_CORNERS) $(VIEW_MODES))
 
 # Each view is written in its own session, so the corners can run as
 # separate jobs

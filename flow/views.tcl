@@ -114,6 +114,15 @@ if {$view eq "liberty"} {
   puts [exec python3 flow/model_derate.py $::build_dir/${design}_$corner.lib \
     --load $output_load --factor $cell_derate(late)]
 
+  # Supply pins
+  set supply_options {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supply_options --[string tolower [$bterm getSigType]] [$bterm getName]
+    }
+  }
+  puts [exec python3 flow/model_supplies.py $::build_dir/${design}_$corner.lib {*}$supply_options]
+
   # A model arc holds one delay, the late one. The early companion is written
   # from early delays on both sides and lends only its output tables, so
   # that hold at the receiving registers sees the earliest clock to output.

@@ -84,6 +84,8 @@ def check_arcs(path, spec, failures):
                 failures.append(f"{port}: clock {row['clock']}, arcs {sorted(arcs)}; a clock pin without arcs was expected")
             continue
         if port in SUPPLY_PORTS:
+            if row["direction"] not in ("power", "ground") or arcs:
+                failures.append(f"{port}: a {row['direction']} pin with arcs {sorted(arcs)}, expected a supply pin")
             continue
         if port not in spec:
             failures.append(f"{port}: in the model, not in the interface specification")
@@ -94,9 +96,9 @@ def check_arcs(path, spec, failures):
         expected = expected_arcs(port, direction, clock)
         if arcs != expected or is_clock:
             failures.append(f"{port}: arcs {sorted(arcs)}, expected {sorted(expected)}")
-    supplies = [port for port in SUPPLY_PORTS if port in rows]
-    print(f"readback: {len(rows)} port bits, {sum(1 for row in rows.values() if row['arcs'])} with arcs; "
-          f"supply pins {' '.join(sorted(supplies))} read as signal {rows[supplies[0]]['direction'] if supplies else '-'} pins")
+    supplies = " ".join(f"{port} {rows[port]['direction']}" for port in sorted(SUPPLY_PORTS) if port in rows)
+    print(f"readback: {len(rows)} ports and port bits, {sum(1 for row in rows.values() if row['arcs'])} "
+          f"with arcs; supplies {supplies}")
 
 
 def group_of(port):

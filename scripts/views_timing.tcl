@@ -57,10 +57,15 @@ if {$side eq "model"} {
   set names {}
   set declarations {}
   set connections {}
+  set supplies {}
   set ports [$model liberty_port_iterator]
   while {[$ports has_next]} {
     set port [$ports next]
     set name [$port name]
+    if {[$port is_pwr_gnd]} {
+      lappend supplies $name [sta::liberty_port_direction $port]
+      continue
+    }
     set range ""
     if {[$port is_bus]} {
       regexp {\[(\d+):(\d+)\]$} [$port bus_name] -> msb lsb
@@ -87,6 +92,9 @@ if {$side eq "model"} {
   set ports [$model liberty_port_iterator]
   while {[$ports has_next]} {
     set port [$ports next]
+    if {[$port is_pwr_gnd]} {
+      continue
+    }
     if {[$port is_bus]} {
       set members [$port member_iterator]
       while {[$members has_next]} {
@@ -112,6 +120,9 @@ if {$side eq "model"} {
     }
     set clock [get_property [get_lib_pins [get_name [$model liberty_library]]/cuitzeo_mnc/$bit] is_register_clock]
     puts $arc_stream [join [list $bit [get_property $pin direction] $clock [join [lsort $arcs] ,]] \t]
+  }
+  foreach {name direction} $supplies {
+    puts $arc_stream [join [list $name $direction 0 ""] \t]
   }
   close $arc_stream
 
