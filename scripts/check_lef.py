@@ -72,8 +72,8 @@ def read_lef(path):
                     lef["obstructions"][layer].append(rect)
             elif keyword == "END" and len(words) > 1 and section == "pin" and words[1] == pin["name"]:
                 section = None
-            elif keyword == "END" and section == "obs" and len(words) == 1 and layer is not None:
-                pass
+            elif keyword == "END" and section == "obs" and len(words) == 1:
+                section = None
     if lef["units"] is None or "size" not in lef:
         raise ValueError(f"{path}: no UNITS or SIZE")
     scale = lef["units"]
