@@ -81,3 +81,147 @@ South  M5     scan_out[0] to scan_out[15]          x 92.892 to 124.812
 The abstract marks every signal pin as ``USE SIGNAL``, ``clk`` and
 ``ring_clk`` included. The Liberty models mark ``clk`` and ``ring_clk`` as
 clocks.
+
+2. Clocks
+=========
+
+2.1 Clocks and modes
+--------------------
+
+The block has two clocks, both entering at the south edge. They are
+asynchronous to each other in every mode, and every crossing between them
+is handled inside the block. The table below gives their periods and the
+uncertainty that the block's own timing reserves.
+
+========== ============= ============= ==================== ==================
+Clock      func period   shift period  Setup uncertainty    Hold uncertainty
+========== ============= ============= ==================== ==================
+clk        846 ps        5.0 ns        25 ps                8 ps
+ring_clk   10.0 ns       5.0 ns        300 ps               8 ps
+========== ============= ============= ==================== ==================
+
+The block was timed with every input driven by a BUFx2_ASAP7_75t_L and every
+output loaded with 10 fF, and with 5% on-chip variation on cells and wires.
+The clock pins were driven the same way, so the chip's driver at ``clk`` and
+``ring_clk`` should be at least that strong.
+
+2.2 Insertion delay
+-------------------
+
+Each clock has its own tree inside the block, built from the clock pin. The
+port budgets of section 3 count from the mean arrival of the clock at the
+block's own registers, not from the clock pin. The table below gives that
+arrival after the pin in func mode, from the path report of run route-4 on the
+final database with sign-off's parasitics. Each register's arrival is taken
+midway between its early and late value, and the SRAM clock pins are left
+out. The port registers are those that a port reaches or that drive one.
+
+========= ====== ================ =========== ================ ============================
+Clock     Corner Mean arrival     Registers   Port registers   Port register arrival
+========= ====== ================ =========== ================ ============================
+clk       SS     358.6 ps         7,828       224              352.2 to 385.7 ps
+clk       FF     208.8 ps         7,828       224              204.3 to 221.8 ps
+ring_clk  SS     243.7 ps         617         547              227.8 to 292.9 ps
+ring_clk  FF     149.1 ps         617         547              139.5 to 181.3 ps
+========= ====== ================ =========== ================ ============================
+
+The specification balances the west input and east output registers to
+within 30 ps of their mean arrival. In run route-4 they lay within 6.0 ps of
+it at SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
+
+The chip's tree must bring each clock edge to the block's registers at the
+same time as to the equalizer's and the decoder's port registers. Because the
+block's own tree adds its insertion delay after the pin, the chip's tree must
+reach ``clk`` earlier than those neighbouring registers by the mean arrival
+above, at every corner. The Liberty models carry the insertion delay as
+minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
+chip clock tree built on the models can balance against them. What remains
+of the difference between the two arrivals is chip skew, and it is taken
+from the margins of section 3.2.
+
+2.3 Open clock check
+--------------------
+
+One sign-off check of run route-4 is open. At TT the clock pin of the ring
+output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against
+the block's limit of 60 ps, because the tree put it on one leaf with address
+registers 160 um to the north. The register is timed with that slew, and
+every timing check of run route-4 passes with it. A new tree and route are
+needed to close the item, and the block is not signed off until then.
+
+3. Port budgets
+===============
+
+3.1 Budgets
+-----------
+
+The port budgets are the external delays that the block's constraints assume,
+counted from the mean clock arrival of section 2.2. An input delay is the
+latest time after that arrival at which an input settles, and an output
+delay is the time that the receiving block needs before the next edge. The
+minimum delay of every port is zero, so an input may change at the mean
+arrival itself. The table below gives the budgets by port group and mode.
+
+============================================== ========== ======== ========= =========
+Ports                                          Clock      Kind     func      shift
+============================================== ========== ======== ========= =========
+eq_data, eq_valid, eq_block_start              clk        input    380 ps    380 ps
+fec_stall                                      clk        input    550 ps    550 ps
+fec_soft, fec_valid, fec_block_start           clk        output   550 ps    550 ps
+ring_in_data, ring_in_frame                    ring_clk   input    5.0 ns    2.5 ns
+ring_out_data, ring_out_frame                  ring_clk   output   5.0 ns    2.5 ns
+scan_in[0] to scan_in[14]                      clk        input    423 ps    2.5 ns
+scan_out[0] to scan_out[14]                    clk        output   423 ps    2.5 ns
+scan_in[15]                                    ring_clk   input    5.0 ns    2.5 ns
+scan_out[15]                                   ring_clk   output   5.0 ns    2.5 ns
+============================================== ========== ======== ========= =========
+
+The equalizer abuts the block, so its side of the sample path may take 45%
+of the period. The decoder sits across the lane, so its side of the stall
+and of the soft-bit path may each take 65%, and the block's soft-bit outputs
+must settle within the remaining 35%. Every output is driven straight from a
+flip-flop. The scan ports get half the
+period of their chain's clock. The resets ``rst_n`` and ``ring_rst_n`` are
+asynchronous. Inside the block each is bounded to one core period (846 ps)
+from its pin into its synchronizer, and has no hold check.
+
+The written SDC of each mode states every budget against one named
+reference register, the register nearest the mean arrival at SS and FF. That
+register changes from run to run. In run route-4 it is
+``u_solver.g_engine[1].u_engine.setup_y_sigma`` for ``clk`` and
+``u_ring.threshold[20]`` for ``ring_clk`` in func mode.
+
+3.2 Margins at the ports
+------------------------
+
+The table below gives the slack left at each port group in func mode when
+the neighbouring block uses exactly the budget of section 3.1. The figures are
+those of the path report of run route-4 on the final database with sign-off's
+parasitics, one corner per session.
+
+================== ============ =========== ============ ===========
+Port group         Setup SS     Hold SS     Setup FF     Hold FF
+================== ============ =========== ============ ===========
+eq inputs          168.9 ps     74.9 ps     308.9 ps     24.3 ps
+fec_stall          61.2 ps      2.8 ps      168.9 ps     1.9 ps
+fec outputs        92.0 ps      104.6 ps    186.4 ps     50.5 ps
+ring inputs        3,956.3 ps   90.2 ps     4,245.3 ps   46.0 ps
+ring outputs       4,448.0 ps   150.5 ps    4,571.9 ps   77.3 ps
+================== ============ =========== ============ ===========
+
+The path report chooses its reference register in a session with one corner
+loaded. Its slacks differ slightly from sign-off's, whose worst hold slack in
+run route-4 was +5.2 ps at FF where the report gives 1.9 ps at the stall
+input. The smaller figure should be used.
+
+Chip skew moves these margins. If the block's registers are clocked later
+than the neighbour's by some delay, that delay adds to the setup margin of
+the inputs and the hold margin of the outputs, and is taken from the hold
+margin of the inputs and the setup margin of the outputs. The hold figures
+assume that an input changes at the mean arrival itself, so the neighbour's
+own clock-to-output and wire delay add to them. The stall input has the
+least hold margin. The decoder's minimum delay from its clock to
+``fec_stall`` at the block's pin must therefore cover any lateness of this
+block's clock against the decoder's.
+
+The shift-mode margins were not in the path report.
