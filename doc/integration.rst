@@ -225,3 +225,106 @@ least hold margin. The decoder's minimum delay from its clock to
 block's clock against the decoder's.
 
 The shift-mode margins were not in the path report.
+
+4. Resets and configuration
+===========================
+
+4.1 Reset pins
+--------------
+
+Both resets are active low and asynchronous at the pins. Inside the block
+each passes a two-stage synchronizer in its own domain and is synchronized
+again into the other domain to clear the handshakes between them, so the
+chip needs no timing relation between a reset pin and either clock. Both
+clocks must run during a reset, because the minimum lengths are counted in
+their periods. The table below gives each reset's minimum low time in func
+mode and what it clears (block specification, section 8.2).
+
+============ ===================================== ======================================
+Reset        Minimum low time                      Clears
+============ ===================================== ======================================
+rst_n        4 ring_clk and 8 clk periods (40 ns)  core pipeline, blocks in flight,
+                                                   pending parameter set, core
+                                                   configuration, core sticky flags,
+                                                   the ring's handshake state
+ring_rst_n   4 ring_clk periods (40 ns)            ring registers, ring node, snapshot
+                                                   copy, the core's handshake state
+============ ===================================== ======================================
+
+A core reset alone keeps the ring registers, and the core loads them again
+after it. A ring reset alone returns the ring registers to their reset values
+while the core keeps its configuration until the next transfer. While either
+domain is in reset its ports accept nothing. A reset overrides the stall. In
+shift mode ``test_mode`` is high, the synchronizers pass the reset pins
+straight through and the scan controller owns both resets.
+
+4.2 Start-up
+------------
+
+The resets may be asserted and released in any order, alone or together. A
+start-up that configures the block before its first block runs as follows:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum lengths,
+   with both clocks running.
+2. Release ``ring_rst_n``. Keep ``ring_in_frame`` low for at least one cycle,
+   and begin no frame within two ``ring_clk`` cycles of the release, because
+   such a frame is ignored whole. Then write the window length, soft-bit
+   scale and initial thresholds where their reset values do not suit
+   (interface specification, section 3.3).
+3. Release ``rst_n``. The core asks the ring for its configuration, loads it
+   and sets ``configured`` (STATUS bit 5). This takes at most 6 ``ring_clk``
+   periods plus 10 ``clk`` periods (about 69 ns) from the later of the two
+   releases.
+4. Start the stream. The first valid cycle outside a block, after
+   ``configured`` is set, in which ``eq_block_start`` and ``eq_valid`` are
+   both high starts block 0.
+
+Until ``configured`` is set the west port accepts nothing. Words presented
+before block 0 are dropped, and their output slots carry ``fec_valid`` low
+with ``fec_soft`` at zero. Because the load after a core reset carries a
+reload, block 0 is sliced with the initial thresholds and starts an empty
+window. Its word 0 reaches the output register 454 valid cycles after it was
+captured. A ring write made after step 3 reaches the core by a configuration
+transfer and takes effect at the next block boundary (block specification,
+section 7.2).
+
+5. Stall
+========
+
+``fec_stall`` comes from the decoder's gearbox. The block registers it once
+at the east edge, in four stall registers that each feed the enable tree of
+one region. A cycle in which the registered stall is low is a valid cycle,
+and a word moves on both stream edges in every valid cycle. In any other
+cycle every core pipeline, store, statistics, window and solver register and
+every SRAM holds behind its clock gate, and the outputs keep their values.
+
+Both neighbours must follow the same rule. The equalizer registers the same
+``fec_stall`` on the same ``clk`` edge and holds its output register in the
+same cycles as the block. The decoder counts a word only where ``fec_valid``
+is high in a valid cycle, that is, when its own copy of ``fec_stall`` from
+one cycle earlier is low. A stall may last any number of cycles, in any
+pattern. The latency is 454 valid cycles whatever the stalls. The ring
+domain, the reset synchronizers, the stall registers and the core's end of
+each clock-domain handshake are never frozen, so configuration transfers
+and ring accesses go on during a stall.
+
+The stall path is single-cycle and has no timing exception. The stall may
+settle 550 ps after the mean clock arrival, and one cycle later the
+registered stall must reach the enable of every clock gate. The table below
+gives the margins at the stall registers in run route-4, from the path
+report of section 3.2.
+
+====================================== ============ ============
+Figure                                 SS           FF
+====================================== ============ ============
+setup margin at the stall registers    61.2 ps      168.9 ps
+hold margin at the stall registers     2.8 ps       1.9 ps
+====================================== ============ ============
+
+The paths from the stall registers to the clock gates had +185.3 ps of setup
+slack at SS in run route-4, by the project's clock-target check. The hold
+margin at the stall registers is the smallest of any port (section 3.2).
+
+In the testbench's random stall run, with stalls on at least one cycle in
+eight in bursts of up to 64, the outputs matched the reference model over
+50,384 cycles with one constant latency in the sign-off run of route-4.
