@@ -328,3 +328,109 @@ margin at the stall registers is the smallest of any port (section 3.2).
 In the testbench's random stall run, with stalls on at least one cycle in
 eight in bursts of up to 64, the outputs matched the reference model over
 50,384 cycles with one constant latency in the sign-off run of route-4.
+
+6. Power
+========
+
+6.1 Supply pins
+---------------
+
+The block has one supply, VDD with its ground VSS, and its supply pins are
+the vertical M9 straps of its mesh. The straps run the height of the core,
+1.6 um wide, with the VDD and VSS straps 1.6 um apart edge to edge. Below
+M9 the grid holds an M8 mesh, M6 and M7 links, M5 straps that also reach the
+SRAMs' M4 supply pins, and M1 and M2 followpin rails (block specification,
+section 11.3). The table below gives the straps in the abstract of run
+route-4.
+
+====== ======== ===================== ===================== ========= ====================
+Rail   Straps   First strap x (um)    Last strap x (um)     Pitch     Extent y (um)
+====== ======== ===================== ===================== ========= ====================
+VDD    12       9.258 to 10.858       128.058 to 129.658    10.8 um   2.151 to 196.569
+VSS    12       6.058 to 7.658        124.858 to 126.458    10.8 um   2.151 to 196.569
+====== ======== ===================== ===================== ========= ====================
+
+6.2 Feed points
+---------------
+
+The chip feeds the block through bump vias that land on the M9 straps. The
+block's sign-off therefore feeds each rail only at the points where those
+vias are assumed to land, and not along whole straps. The model is a
+staggered field of twelve bumps per rail, 43.2 um across by 48 um up, on
+every fourth strap of the rail. Each bump is a 16 um pad and is read as
+three points on its strap, at its centre and 6 um above and below it. The
+table below gives the bump centres.
+
+============ ============================== ==============================
+Row y (um)   VDD bumps, x (um)              VSS bumps, x (um)
+============ ============================== ==============================
+26           10.058, 53.258, 96.458         6.858, 50.058, 93.258
+74           31.658, 74.858, 118.058        28.458, 71.658, 114.858
+122          10.058, 53.258, 96.458         6.858, 50.058, 93.258
+170          31.658, 74.858, 118.058        28.458, 71.658, 114.858
+============ ============================== ==============================
+
+A denser field lowers the drop, so the block's figure holds where the chip's
+bumps land on these straps at least as densely as in the model. If the chip
+feeds the block in another way, for example from a chip grid above M9 or
+through a sparser field, the block's drop must be found again with the
+chip's own feed points.
+
+6.3 Static drop
+---------------
+
+The limit is a static drop of 2% of the supply per rail, from the feed points
+to the cells. It is taken at the power of the sign-off workload, with 2.0 mW
+added for each 256x64 SRAM and 0.5 mW for the history SRAM. The table below
+gives the figures of the grid's own run (grid-1, read on the route-1 database)
+and of run route-4.
+
+========== ================ ============= =============
+Run        Power            Drop VDD      Drop VSS
+========== ================ ============= =============
+grid-1     51.3 mW          1.68%         1.41%
+route-4    51.5 mW          1.77%         1.34%
+========== ================ ============= =============
+
+Drops add across levels. The chip must therefore keep the drop of its own
+grid, bumps and package up to the feed points within its total budget less
+the block's 2% per rail. The block should be counted at its limit and not at
+the figure of one run, which moves with each build. The SRAM power is the
+specification's assumption, and the drop figures rest on it.
+
+7. Scan
+=======
+
+Every flop is a scan flop, and the flops are stitched into 16 chains by
+location after placement. Chains 0 to 14 shift on ``clk`` and chain 15 on
+``ring_clk``, both at 200 MHz in shift mode. No chain ends on the first stage
+of a synchronizer. The table below gives the control pins in each mode.
+
+========== =========== ============= =====================================================
+Mode       scan_en     test_mode     Effect
+========== =========== ============= =====================================================
+func       0           0             normal operation
+shift      1           1             every flop takes its scan input, every clock gate
+                                     is open, the reset pins bypass the synchronizers
+========== =========== ============= =====================================================
+
+Because the chains are stitched after placement, their lengths and order
+change from run to run. The flow writes the order of every chain to
+``build/flow/reports/scan_chains.txt``. The table below gives the chain
+lengths of run route-4, as stitched in its final netlist.
+
+============================ ========== ============ ==================
+Chains                       Clock      Flops each   scan_out
+============================ ========== ============ ==================
+0, 7                         clk        521          inverted
+1 to 6, 8 to 14              clk        522          true
+15                           ring_clk   617          inverted
+============================ ========== ============ ==================
+
+The 16 chains hold 8,445 flops. Every scan flop used has an inverting output
+only, so a chain of odd length delivers the complement of the data shifted
+in. The scan ports get half the 5 ns shift period in and out (section 3.1).
+Only shift is a signed-off mode, and capture cycles (``scan_en`` low with
+``test_mode`` high) have not been timed. In run route-4 the project's scan
+shift check passed through all 16 chains of the routed netlist, with both
+reset pins toggling at random on every shift cycle (run record route-4).
