@@ -434,3 +434,75 @@ Only shift is a signed-off mode, and capture cycles (``scan_en`` low with
 ``test_mode`` high) have not been timed. In run route-4 the project's scan
 shift check passed through all 16 chains of the routed netlist, with both
 reset pins toggling at random on every shift cycle (run record route-4).
+
+8. Timing models
+================
+
+8.1 Contents
+------------
+
+``make views`` writes one Liberty model of the block for each of SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model is
+written from the final database with the flow's own extraction and the func
+SDC, in a session that loads its corner alone, because with SS and FF loaded
+together the FF model took the clock-to-output times of SS. The SDC's
+driving cell is left out on every input while the model is written, so that
+no driver delay on the clock pin enters the arcs. The chip's own driver at
+each pin is then part of the chip's timing.
+
+In the models of run route-4, every output has clock-to-output arcs in
+tables over the load at the pin, which span 0.72 to 46.08 fF or 1.44 to
+92.16 fF depending on the output. Every data input has setup and hold
+values against its clock, which are single values and do not follow the
+slew at the pin. ``clk`` and ``ring_clk`` carry minimum and maximum clock
+tree path arcs, and the reset pins carry setup arcs only. ``scan_en`` and
+``test_mode`` carry none.
+
+8.2 Limits
+----------
+
+The models have the limits below, and the chip's timing must allow for them.
+
+- They describe func mode only. Shift mode has no model and is timed from
+  the netlist, the SPEF and the shift SDC.
+- The SRAM views are typical only. The same view serves every corner, with
+  twice the cell derate (10%) in the block's constraints, so every figure
+  that runs through a macro is an estimate, and so is the macros' power.
+- They hold no power data. Their area attribute (15,161 um² in run route-4)
+  is not the outline, which is given by the abstract.
+- They rest on the flow's extraction, while the timing figures of this
+  document and of sign-off rest on sign-off's own extraction at each
+  corner.
+
+8.3 What was run
+----------------
+
+The abstract, the three models and both SDC files of run route-4 were written
+by ``make views`` on the route-4 database (run record route-4). The block's
+sign-off judged that database, its GDS and its netlists, and not the views.
+The read-back of the views, in which each is loaded again and compared with
+the block's own timing, is recorded separately, in the run record of the
+views. The project has run no chip-level timing, placement or power-grid
+analysis with the views.
+
+9. Hand-off files
+=================
+
+``make views`` builds the final database if needed and writes the views
+beside it, in ``build/flow`` of the checkout. The ring register map is not a
+file of the flow. It is section 3 of the interface specification. The table
+below lists the hand-off files.
+
+========================= ============================================================
+File                      Content
+========================= ============================================================
+6_final.gds               layout of the block
+cuitzeo_mnc.lef           abstract: outline, pins, obstruction of M1 to M9
+cuitzeo_mnc_ss.lib        timing model at SS, 0.63 V, 100 C
+cuitzeo_mnc_tt.lib        timing model at TT, 0.70 V, 25 C
+cuitzeo_mnc_ff.lib        timing model at FF, 0.77 V, 0 C
+6_final.v                 final netlist, without fillers, taps and end caps
+6_final.spef              parasitics of the final database, flow's extraction
+cuitzeo_mnc_func.sdc      constraints of func mode
+cuitzeo_mnc_shift.sdc     constraints of shift mode
+========================= ============================================================
