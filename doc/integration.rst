@@ -18,18 +18,16 @@ block. Each instance takes 12 samples per valid cycle from its lane's
 equalizer, which abuts its west edge, and sends two 5-bit soft bits per symbol
 to the lane's soft-decision FEC decoder, which sits across the lane to the
 east. The decoder's gearbox stalls the block and the equalizer together
-through ``fec_stall``. A byte-wide register ring on the south edge, clocked
-by ``ring_clk`` at 100 MHz, configures the block. Frames are addressed by hop
+through ``fec_stall``. A byte-wide register ring on the south edge, clocked by
+``ring_clk`` at 100 MHz, configures the block. Frames are addressed by hop
 count, so the 64 instances can share one daisy-chained ring without address
 straps.
 
 The function is given in the block specification (Cuitzeo-MNC block
 specification) and the ports, transfer rule and register map in the interface
-specification (Cuitzeo-MNC interface specification). This document gives what
-the chip must provide around the block. Figures that depend on the layout are
-those of run route-4 and stand in tables that name the run. Run route-4 is
-not signed off: one sign-off check is open, the clock slew at one
-``ring_clk`` register at TT (section 2.3).
+specification (Cuitzeo-MNC interface specification). Figures that depend on
+the layout are those of run route-4, and each names its run. Run route-4 is
+not signed off, because one sign-off check is open (section 2.3).
 
 1.1 Outline
 -----------
@@ -37,8 +35,8 @@ not signed off: one sign-off check is open, the clock slew at one
 The die is 132.516 x 198.720 um (26,334 um²), taller than wide, with the long
 sides west and east. It holds a core of 129.6 x 194.4 um. The outline is
 frozen. The abstract obstructs M1 to M9 over the block, so the chip routes
-nothing across it and reaches the supply only through the M9 pins of
-section 6.
+nothing across it and reaches the supply only through the M9 pins described
+in section 6.1.
 
 1.2 Pins
 --------
@@ -47,10 +45,10 @@ Signal pins sit on the die edge, 0.24 um deep and 0.024 um wide, on M4 on the
 west and east edges and on M5 on the south edge. No pin is on the north edge.
 Samples and soft bits are ordered by symbol index from south to north, so
 symbol i of the equalizer's output faces symbol i of the soft-bit output
-across the block. Within a bus the pins are spaced on routing tracks at
-1.824 um (west), 1.440 um (east) and 2.112 um (south), with a few steps one
-track wider. The table below gives the pin centres along each edge in the
-abstract of run route-4, which holds every exact position.
+across the block. Within a bus the pins are spaced on routing tracks at 1.824
+um (west), 1.440 um (east) and 2.112 um (south), with a few steps one track
+wider. The table below gives the pin centres along each edge in the abstract
+of run route-4, which holds every exact position.
 
 ====== ====== ==================================== =====================
 Edge   Layer  Pins                                 Centre (um)
@@ -89,9 +87,9 @@ clocks.
 --------------------
 
 The block has two clocks, both entering at the south edge. They are
-asynchronous to each other in every mode, and every crossing between them
-is handled inside the block. The table below gives their periods and the
-uncertainty that the block's own timing reserves.
+asynchronous to each other in every mode, and every crossing between them is
+handled inside the block. The table below gives their periods and the
+uncertainty reserved in the timing of the block.
 
 ========== ============= ============= ==================== ==================
 Clock      func period   shift period  Setup uncertainty    Hold uncertainty
@@ -102,19 +100,19 @@ ring_clk   10.0 ns       5.0 ns        300 ps               8 ps
 
 The block was timed with every input driven by a BUFx2_ASAP7_75t_L and every
 output loaded with 10 fF, and with 5% on-chip variation on cells and wires.
-The clock pins were driven the same way, so the chip's driver at ``clk`` and
-``ring_clk`` should be at least that strong.
+The clock pins were driven the same way, so the driver of ``clk`` and
+``ring_clk`` in the chip should be at least that strong.
 
 2.2 Insertion delay
 -------------------
 
 Each clock has its own tree inside the block, built from the clock pin. The
 port budgets of section 3 count from the mean arrival of the clock at the
-block's own registers, not from the clock pin. The table below gives that
+registers of the block, not from the clock pin. The table below gives that
 arrival after the pin in func mode, from the path report of run route-4 on the
 final database with sign-off's parasitics. Each register's arrival is taken
-midway between its early and late value, and the SRAM clock pins are left
-out. The port registers are those that a port reaches or that drive one.
+midway between its early and late value, and the SRAM clock pins are left out.
+The port registers are those that a port reaches or that drive one.
 
 ========= ====== ================ =========== ================ ============================
 Clock     Corner Mean arrival     Registers   Port registers   Port register arrival
@@ -125,29 +123,29 @@ ring_clk  SS     243.7 ps         617         547              227.8 to 292.9 ps
 ring_clk  FF     149.1 ps         617         547              139.5 to 181.3 ps
 ========= ====== ================ =========== ================ ============================
 
-The specification balances the west input and east output registers to
-within 30 ps of their mean arrival. In run route-4 they lay within 6.0 ps of
-it at SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
+The specification balances the west input and east output registers to within
+30 ps of their mean arrival. In run route-4 they lay within 6.0 ps of it at
+SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
 
-The chip's tree must bring each clock edge to the block's registers at the
-same time as to the equalizer's and the decoder's port registers. Because the
-block's own tree adds its insertion delay after the pin, the chip's tree must
-reach ``clk`` earlier than those neighbouring registers by the mean arrival
-above, at every corner. The Liberty models carry the insertion delay as
-minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
-chip clock tree built on the models can balance against them. What remains
-of the difference between the two arrivals is chip skew, and it is taken
-from the margins of section 3.2.
+The chip clock tree must bring each edge to the registers of the block at the
+same time as to the port registers of the equalizer and the decoder. Because
+the tree inside the block adds its insertion delay after the pin, the chip
+tree must reach ``clk`` earlier than those neighbouring registers by the mean
+arrival above, at every corner. The Liberty models carry the insertion delay
+as minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
+chip clock tree built on the models can balance against them. What remains of
+the difference between the two arrivals is chip skew, and it is taken from the
+margins of section 3.2.
 
 2.3 Open clock check
 --------------------
 
 One sign-off check of run route-4 is open. At TT the clock pin of the ring
-output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against
-the block's limit of 60 ps, because the tree put it on one leaf with address
-registers 160 um to the north. The register is timed with that slew, and
-every timing check of run route-4 passes with it. A new tree and route are
-needed to close the item, and the block is not signed off until then.
+output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against the
+limit of 60 ps, because the tree put it on one leaf with address registers 160
+um to the north. The register is timed with that slew, and every timing check
+of run route-4 passes with it. A new tree and route are needed to close the
+item, and the block is not signed off until then.
 
 3. Port budgets
 ===============
@@ -155,12 +153,12 @@ needed to close the item, and the block is not signed off until then.
 3.1 Budgets
 -----------
 
-The port budgets are the external delays that the block's constraints assume,
-counted from the mean clock arrival of section 2.2. An input delay is the
-latest time after that arrival at which an input settles, and an output
+The port budgets are the external delays that the constraints of the block
+assume, counted from the mean clock arrival of section 2.2. An input delay is
+the latest time after that arrival at which an input settles, and an output
 delay is the time that the receiving block needs before the next edge. The
-minimum delay of every port is zero, so an input may change at the mean
-arrival itself. The table below gives the budgets by port group and mode.
+minimum delay of every port is zero. The table below gives the budgets by port
+group and mode.
 
 ============================================== ========== ======== ========= =========
 Ports                                          Clock      Kind     func      shift
@@ -176,26 +174,26 @@ scan_in[15]                                    ring_clk   input    5.0 ns    2.5
 scan_out[15]                                   ring_clk   output   5.0 ns    2.5 ns
 ============================================== ========== ======== ========= =========
 
-The equalizer abuts the block, so its side of the sample path may take 45%
-of the period. The decoder sits across the lane, so its side of the stall
-and of the soft-bit path may each take 65%, and the block's soft-bit outputs
+The equalizer abuts the block, so its side of the sample path may take 45% of
+the period. The decoder sits across the lane, so its side of the stall and of
+the soft-bit path may each take 65%, and the soft-bit outputs of the block
 must settle within the remaining 35%. Every output is driven straight from a
-flip-flop. The scan ports get half the
-period of their chain's clock. The resets ``rst_n`` and ``ring_rst_n`` are
-asynchronous. Inside the block each is bounded to one core period (846 ps)
-from its pin into its synchronizer, and has no hold check.
+flip-flop. The scan ports get half the period of their chain's clock. The
+resets ``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the block each is
+bounded to one core period (846 ps) from its pin into its synchronizer, and
+has no hold check.
 
-The written SDC of each mode states every budget against one named
-reference register, the register nearest the mean arrival at SS and FF. That
-register changes from run to run. In run route-4 it is
+The written SDC of each mode states every budget against one named reference
+register, the register nearest the mean arrival at SS and FF. That register
+changes from run to run. In run route-4 it is
 ``u_solver.g_engine[1].u_engine.setup_y_sigma`` for ``clk`` and
 ``u_ring.threshold[20]`` for ``ring_clk`` in func mode.
 
 3.2 Margins at the ports
 ------------------------
 
-The table below gives the slack left at each port group in func mode when
-the neighbouring block uses exactly the budget of section 3.1. The figures are
+The table below gives the slack left at each port group in func mode when the
+neighbouring block uses exactly the budget of section 3.1. The figures are
 those of the path report of run route-4 on the final database with sign-off's
 parasitics, one corner per session.
 
@@ -214,15 +212,15 @@ loaded. Its slacks differ slightly from sign-off's, whose worst hold slack in
 run route-4 was +5.2 ps at FF where the report gives 1.9 ps at the stall
 input. The smaller figure should be used.
 
-Chip skew moves these margins. If the block's registers are clocked later
-than the neighbour's by some delay, that delay adds to the setup margin of
-the inputs and the hold margin of the outputs, and is taken from the hold
-margin of the inputs and the setup margin of the outputs. The hold figures
-assume that an input changes at the mean arrival itself, so the neighbour's
-own clock-to-output and wire delay add to them. The stall input has the
-least hold margin. The decoder's minimum delay from its clock to
-``fec_stall`` at the block's pin must therefore cover any lateness of this
-block's clock against the decoder's.
+Chip skew moves these margins. If the registers of the block are clocked later
+than the neighbour's by some delay, that delay adds to the setup margin of the
+inputs and the hold margin of the outputs, and is taken from the hold margin
+of the inputs and the setup margin of the outputs. The hold figures assume
+that an input changes at the mean arrival itself, so the neighbour's own
+clock-to-output and wire delay add to them. The stall input has the least hold
+margin. The decoder's minimum delay from its clock to ``fec_stall`` at the pin
+must therefore cover any lateness of the clock in this block against the clock
+in the decoder.
 
 The shift-mode margins were not in the path report.
 
@@ -232,13 +230,13 @@ The shift-mode margins were not in the path report.
 4.1 Reset pins
 --------------
 
-Both resets are active low and asynchronous at the pins. Inside the block
-each passes a two-stage synchronizer in its own domain and is synchronized
-again into the other domain to clear the handshakes between them, so the
-chip needs no timing relation between a reset pin and either clock. Both
-clocks must run during a reset, because the minimum lengths are counted in
-their periods. The table below gives each reset's minimum low time in func
-mode and what it clears (block specification, section 8.2).
+Both resets are active low and asynchronous at the pins. Inside the block each
+passes a two-stage synchronizer in its own domain and is synchronized again
+into the other domain to clear the handshakes between them, so the chip needs
+no timing relation between a reset pin and either clock. Both clocks must run
+during a reset, because the minimum lengths are counted in their periods. The
+table below gives each reset's minimum low time in func mode and what it
+clears (block specification, section 8.2).
 
 ============ ===================================== ======================================
 Reset        Minimum low time                      Clears
@@ -262,15 +260,15 @@ straight through and the scan controller owns both resets.
 ------------
 
 The resets may be asserted and released in any order, alone or together. A
-start-up that configures the block before its first block runs as follows:
+start-up that sets the configuration before the first block runs as follows:
 
 1. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum lengths,
    with both clocks running.
 2. Release ``ring_rst_n``. Keep ``ring_in_frame`` low for at least one cycle,
    and begin no frame within two ``ring_clk`` cycles of the release, because
-   such a frame is ignored whole. Then write the window length, soft-bit
-   scale and initial thresholds where their reset values do not suit
-   (interface specification, section 3.3).
+   such a frame is ignored whole. Then write the window length, soft-bit scale
+   and initial thresholds where their reset values do not suit (interface
+   specification, section 3.3).
 3. Release ``rst_n``. The core asks the ring for its configuration, loads it
    and sets ``configured`` (STATUS bit 5). This takes at most 6 ``ring_clk``
    periods plus 10 ``clk`` periods (about 69 ns) from the later of the two
@@ -291,28 +289,28 @@ section 7.2).
 5. Stall
 ========
 
-``fec_stall`` comes from the decoder's gearbox. The block registers it once
-at the east edge, in four stall registers that each feed the enable tree of
-one region. A cycle in which the registered stall is low is a valid cycle,
-and a word moves on both stream edges in every valid cycle. In any other
-cycle every core pipeline, store, statistics, window and solver register and
-every SRAM holds behind its clock gate, and the outputs keep their values.
+``fec_stall`` comes from the decoder's gearbox. The block registers it once at
+the east edge, in four stall registers that each feed the enable tree of one
+region. A cycle in which the registered stall is low is a valid cycle, and a
+word moves on both stream edges in every valid cycle. In any other cycle every
+core pipeline, store, statistics, window and solver register and every SRAM
+holds behind its clock gate, and the outputs keep their values.
 
-Both neighbours must follow the same rule. The equalizer registers the same
-``fec_stall`` on the same ``clk`` edge and holds its output register in the
-same cycles as the block. The decoder counts a word only where ``fec_valid``
-is high in a valid cycle, that is, when its own copy of ``fec_stall`` from
-one cycle earlier is low. A stall may last any number of cycles, in any
-pattern. The latency is 454 valid cycles whatever the stalls. The ring
-domain, the reset synchronizers, the stall registers and the core's end of
-each clock-domain handshake are never frozen, so configuration transfers
-and ring accesses go on during a stall.
+Both neighbours must follow the same rule. The equalizer must register the
+same ``fec_stall`` on the same ``clk`` edge and hold its output register in
+the same cycles as the block. The decoder must count a word only where
+``fec_valid`` is high in a valid cycle, that is, when its own copy of
+``fec_stall`` from one cycle earlier is low. A stall may last any number of
+cycles, in any pattern. The latency is 454 valid cycles whatever the stalls.
+The ring domain, the reset synchronizers, the stall registers and the core's
+end of each clock-domain handshake are never frozen, so configuration
+transfers and ring accesses go on during a stall.
 
 The stall path is single-cycle and has no timing exception. The stall may
-settle 550 ps after the mean clock arrival, and one cycle later the
-registered stall must reach the enable of every clock gate. The table below
-gives the margins at the stall registers in run route-4, from the path
-report of section 3.2.
+settle 550 ps after the mean clock arrival, and one cycle later the registered
+stall must reach the enable of every clock gate. The table below gives the
+margins at the stall registers in run route-4, taken from the path report of
+section 3.2.
 
 ====================================== ============ ============
 Figure                                 SS           FF
@@ -335,13 +333,12 @@ eight in bursts of up to 64, the outputs matched the reference model over
 6.1 Supply pins
 ---------------
 
-The block has one supply, VDD with its ground VSS, and its supply pins are
-the vertical M9 straps of its mesh. The straps run the height of the core,
-1.6 um wide, with the VDD and VSS straps 1.6 um apart edge to edge. Below
-M9 the grid holds an M8 mesh, M6 and M7 links, M5 straps that also reach the
-SRAMs' M4 supply pins, and M1 and M2 followpin rails (block specification,
-section 11.3). The table below gives the straps in the abstract of run
-route-4.
+The block has one supply, VDD with its ground VSS, and its supply pins are the
+vertical M9 straps of its mesh. The straps run the height of the core, 1.6 um
+wide, with the VDD and VSS straps 1.6 um apart edge to edge. Below M9 the grid
+holds an M8 mesh, M6 and M7 links, M5 straps that also reach the SRAMs' M4
+supply pins, and M1 and M2 followpin rails (block specification, section
+11.3). The table below gives the straps in the abstract of run route-4.
 
 ====== ======== ===================== ===================== ========= ====================
 Rail   Straps   First strap x (um)    Last strap x (um)     Pitch     Extent y (um)
@@ -354,12 +351,12 @@ VSS    12       6.058 to 7.658        124.858 to 126.458    10.8 um   2.151 to 1
 ---------------
 
 The chip feeds the block through bump vias that land on the M9 straps. The
-block's sign-off therefore feeds each rail only at the points where those
-vias are assumed to land, and not along whole straps. The model is a
-staggered field of twelve bumps per rail, 43.2 um across by 48 um up, on
-every fourth strap of the rail. Each bump is a 16 um pad and is read as
-three points on its strap, at its centre and 6 um above and below it. The
-table below gives the bump centres.
+sign-off of the block therefore feeds each rail only at the points where those
+vias are assumed to land, and not along whole straps. The model is a staggered
+field of twelve bumps per rail, 43.2 um across by 48 um up, on every fourth
+strap of the rail. Each bump is a 16 um pad and is read as three points on its
+strap, at its centre and 6 um above and below it. The table below gives the
+bump centres.
 
 ============ ============================== ==============================
 Row y (um)   VDD bumps, x (um)              VSS bumps, x (um)
@@ -370,11 +367,11 @@ Row y (um)   VDD bumps, x (um)              VSS bumps, x (um)
 170          31.658, 74.858, 118.058        28.458, 71.658, 114.858
 ============ ============================== ==============================
 
-A denser field lowers the drop, so the block's figure holds where the chip's
-bumps land on these straps at least as densely as in the model. If the chip
-feeds the block in another way, for example from a chip grid above M9 or
-through a sparser field, the block's drop must be found again with the
-chip's own feed points.
+A denser field lowers the drop, so the figures of section 6.3 hold where the
+chip's bumps land on these straps at least as densely as in the model. If the
+chip feeds the block in another way, for example from a chip grid above M9 or
+through a sparser field, the drop of the block must be found again with the
+feed points of the chip.
 
 6.3 Static drop
 ---------------
@@ -393,9 +390,9 @@ route-4    51.5 mW          1.77%         1.34%
 ========== ================ ============= =============
 
 Drops add across levels. The chip must therefore keep the drop of its own
-grid, bumps and package up to the feed points within its total budget less
-the block's 2% per rail. The block should be counted at its limit and not at
-the figure of one run, which moves with each build. The SRAM power is the
+grid, bumps and package up to the feed points within its total budget less the
+block's 2% per rail. The block should be counted at its limit and not at the
+figure of one run, which moves with each build. The SRAM power is the
 specification's assumption, and the drop figures rest on it.
 
 7. Scan
@@ -427,13 +424,14 @@ Chains                       Clock      Flops each   scan_out
 15                           ring_clk   617          inverted
 ============================ ========== ============ ==================
 
-The 16 chains hold 8,445 flops. Every scan flop used has an inverting output
-only, so a chain of odd length delivers the complement of the data shifted
-in. The scan ports get half the 5 ns shift period in and out (section 3.1).
-Only shift is a signed-off mode, and capture cycles (``scan_en`` low with
-``test_mode`` high) have not been timed. In run route-4 the project's scan
-shift check passed through all 16 chains of the routed netlist, with both
-reset pins toggling at random on every shift cycle (run record route-4).
+In run route-4 the 16 chains hold 8,445 flops. Every scan flop used has an
+inverting output only, so a chain of odd length delivers the complement of the
+data shifted in. The scan ports get half the 5 ns shift period in and out
+(section 3.1). Only shift is a signed-off mode, and capture cycles
+(``scan_en`` low with ``test_mode`` high) have not been timed. In run route-4
+the project's scan shift check passed through all 16 chains of the routed
+netlist, with both reset pins toggling at random on every shift cycle (run
+record route-4).
 
 8. Timing models
 ================
@@ -441,57 +439,55 @@ reset pins toggling at random on every shift cycle (run record route-4).
 8.1 Contents
 ------------
 
-``make views`` writes one Liberty model of the block for each of SS
-(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model is
-written from the final database with the flow's own extraction and the func
-SDC, in a session that loads its corner alone, because with SS and FF loaded
-together the FF model took the clock-to-output times of SS. The SDC's
-driving cell is left out on every input while the model is written, so that
-no driver delay on the clock pin enters the arcs. The chip's own driver at
-each pin is then part of the chip's timing.
+``make views`` writes one Liberty model of the block for each of SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model is written from the
+final database with the flow's own extraction and the func SDC, in a session
+that loads its corner alone, because with SS and FF loaded together the FF
+model took the clock-to-output times of SS. The SDC's driving cell is left out
+on every input while the model is written, so that no driver delay on the
+clock pin enters the arcs. The driver of each pin in the chip is then part of
+the chip timing.
 
-In the models of run route-4, every output has clock-to-output arcs in
-tables over the load at the pin, which span 0.72 to 46.08 fF or 1.44 to
-92.16 fF depending on the output. Every data input has setup and hold
-values against its clock, which are single values and do not follow the
-slew at the pin. ``clk`` and ``ring_clk`` carry minimum and maximum clock
-tree path arcs, and the reset pins carry setup arcs only. ``scan_en`` and
-``test_mode`` carry none.
+In the models of run route-4, every output has clock-to-output arcs in tables
+over the load at the pin, which span 0.72 to 46.08 fF or 1.44 to 92.16 fF
+depending on the output. Every data input has setup and hold values against
+its clock, which are single values and do not follow the slew at the pin.
+``clk`` and ``ring_clk`` carry minimum and maximum clock tree path arcs, and
+the reset pins carry setup arcs only. ``scan_en`` and ``test_mode`` carry
+none.
 
 8.2 Limits
 ----------
 
-The models have the limits below, and the chip's timing must allow for them.
+The models have the limits below, and the chip timing must allow for them.
 
-- They describe func mode only. Shift mode has no model and is timed from
-  the netlist, the SPEF and the shift SDC.
+- They describe func mode only. Shift mode has no model and is timed from the
+  netlist, the SPEF and the shift SDC.
 - The SRAM views are typical only. The same view serves every corner, with
-  twice the cell derate (10%) in the block's constraints, so every figure
+  twice the cell derate (10%) in the constraints of the block, so every figure
   that runs through a macro is an estimate, and so is the macros' power.
-- They hold no power data. Their area attribute (15,161 um² in run route-4)
-  is not the outline, which is given by the abstract.
+- They hold no power data. Their area attribute (15,161 um² in run route-4) is
+  not the outline, which is given by the abstract.
 - They rest on the flow's extraction, while the timing figures of this
-  document and of sign-off rest on sign-off's own extraction at each
-  corner.
+  document and of sign-off rest on sign-off's own extraction at each corner.
 
 8.3 What was run
 ----------------
 
 The abstract, the three models and both SDC files of run route-4 were written
-by ``make views`` on the route-4 database (run record route-4). The block's
-sign-off judged that database, its GDS and its netlists, and not the views.
-The read-back of the views, in which each is loaded again and compared with
-the block's own timing, is recorded separately, in the run record of the
-views. The project has run no chip-level timing, placement or power-grid
+by ``make views`` on the route-4 database (run record route-4). The sign-off
+of the block judged that database, its GDS and its netlists, and not the
+views. The read-back of the views is recorded separately, in the run record of
+the views. The project has run no chip-level timing, placement or power-grid
 analysis with the views.
 
 9. Hand-off files
 =================
 
-``make views`` builds the final database if needed and writes the views
-beside it, in ``build/flow`` of the checkout. The ring register map is not a
-file of the flow. It is section 3 of the interface specification. The table
-below lists the hand-off files.
+``make views`` builds the final database if needed and writes the views beside
+it, in ``build/flow`` of the checkout. The ring register map is not a file of
+the flow. It is section 3 of the interface specification. The table below
+lists the hand-off files.
 
 ========================= ============================================================
 File                      Content
