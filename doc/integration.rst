@@ -416,13 +416,13 @@ change from run to run. The flow writes the order of every chain to
 ``build/flow/reports/scan_chains.txt``. The table below gives the chain
 lengths of run route-4, as stitched in its final netlist.
 
-============================ ========== ============ ==================
-Chains                       Clock      Flops each   scan_out
-============================ ========== ============ ==================
-0, 7                         clk        521          inverted
-1 to 6, 8 to 14              clk        522          true
-15                           ring_clk   617          inverted
-============================ ========== ============ ==================
+============================ ========== ============ ======================
+Chains                       Clock      Flops each   Data at scan_out
+============================ ========== ============ ======================
+0, 7                         clk        521          complement
+1 to 6, 8 to 14              clk        522          as shifted in
+15                           ring_clk   617          complement
+============================ ========== ============ ======================
 
 In run route-4 the 16 chains hold 8,445 flops. Every scan flop used has an
 inverting output only, so a chain of odd length delivers the complement of the
@@ -493,7 +493,7 @@ lists the hand-off files.
 File                      Content
 ========================= ============================================================
 6_final.gds               layout of the block
-cuitzeo_mnc.lef           abstract: outline, pins, obstruction of M1 to M9
+cuitzeo_mnc.lef           abstract with outline, pins and obstruction of M1 to M9
 cuitzeo_mnc_ss.lib        timing model at SS, 0.63 V, 100 C
 cuitzeo_mnc_tt.lib        timing model at TT, 0.70 V, 25 C
 cuitzeo_mnc_ff.lib        timing model at FF, 0.77 V, 0 C
