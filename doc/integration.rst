@@ -130,8 +130,8 @@ SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
 The chip clock tree must bring each edge to the registers of the block at the
 same time as to the port registers of the equalizer and the decoder. Because
 the tree inside the block adds its insertion delay after the pin, the chip
-tree must reach ``clk`` earlier than those neighbouring registers by the mean
-arrival above, at every corner. The Liberty models carry the insertion delay
+tree must reach each clock pin earlier than those neighbouring registers by
+the mean arrival above, at every corner. The Liberty models carry the insertion delay
 as minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
 chip clock tree built on the models can balance against them. What remains of
 the difference between the two arrivals is chip skew, and it is taken from the
@@ -142,8 +142,8 @@ margins of section 3.2.
 
 One sign-off check of run route-4 is open. At TT the clock pin of the ring
 output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against the
-limit of 60 ps, because the tree put it on one leaf with address registers 160
-um to the north. The register is timed with that slew, and every timing check
+limit of 60 ps, because the tree put it on one leaf with address registers
+160 um to the north. The register is timed with that slew, and every timing check
 of run route-4 passes with it. A new tree and route are needed to close the
 item, and the block is not signed off until then.
 
