@@ -1,0 +1,504 @@
+.. ===========================================================================
+.. integration.rst
+.. Cuitzeo-MNC notes for the lane integrators
+.. ===========================================================================
+
+===============================
+Cuitzeo-MNC integration notes
+===============================
+
+1. Design
+=========
+
+Cuitzeo-MNC (``cuitzeo_mnc``) is the level-conditioned multipath noise
+canceller and soft re-demapper of one slice of a 200G/lane PAM4 receiver. The
+chip has eight lanes, and each lane's equalized stream is dealt in whole
+blocks of 3,072 symbols to eight slices, so the chip holds 64 instances of the
+block. Each instance takes 12 samples per valid cycle from its lane's
+equalizer, which abuts its west edge, and sends two 5-bit soft bits per symbol
+to the lane's soft-decision FEC decoder, which sits across the lane to the
+east. The decoder's gearbox stalls the block and the equalizer together
+through ``fec_stall``. A byte-wide register ring on the south edge, clocked by
+``ring_clk`` at 100 MHz, configures the block. Frames are addressed by hop
+count, so the 64 instances can share one daisy-chained ring without address
+straps.
+
+The function is given in the block specification (Cuitzeo-MNC block
+specification) and the ports, transfer rule and register map in the interface
+specification (Cuitzeo-MNC interface specification). Figures that depend on
+the layout are those of run route-4, and each names its run. Run route-4 is
+not signed off, because one sign-off check is open (section 2.3).
+
+1.1 Outline
+-----------
+
+The die is 132.516 x 198.720 um (26,334 um²), taller than wide, with the long
+sides west and east. It holds a core of 129.6 x 194.4 um. The outline is
+frozen. The abstract obstructs M1 to M9 over the block, so the chip routes
+nothing across it and reaches the supply only through the M9 pins described
+in section 6.1.
+
+1.2 Pins
+--------
+
+Signal pins sit on the die edge, 0.24 um deep and 0.024 um wide, on M4 on the
+west and east edges and on M5 on the south edge. No pin is on the north edge.
+Samples and soft bits are ordered by symbol index from south to north, so
+symbol i of the equalizer's output faces symbol i of the soft-bit output
+across the block. Within a bus the pins are spaced on routing tracks at 1.824
+um (west), 1.440 um (east) and 2.112 um (south), with a few steps one track
+wider. The table below gives the pin centres along each edge in the abstract
+of run route-4, which holds every exact position.
+
+====== ====== ==================================== =====================
+Edge   Layer  Pins                                 Centre (um)
+====== ====== ==================================== =====================
+West   M4     eq_data[0] to eq_data[47]            y 10.860 to 96.636
+West   M4     eq_valid                             y 98.460
+West   M4     eq_block_start                       y 100.284
+West   M4     eq_data[48] to eq_data[95]           y 102.108 to 187.884
+East   M4     fec_soft[0] to fec_soft[59]          y 10.668 to 96.444
+East   M4     fec_valid                            y 97.884
+East   M4     fec_block_start                      y 99.372
+East   M4     fec_stall                            y 100.812
+East   M4     fec_soft[60] to fec_soft[119]        y 102.252 to 188.076
+South  M5     scan_in[0] to scan_in[15]            x 7.692 to 39.660
+South  M5     scan_en                              x 41.772
+South  M5     test_mode                            x 43.884
+South  M5     ring_rst_n                           x 46.044
+South  M5     ring_in_frame                        x 48.156
+South  M5     ring_in_data[0] to ring_in_data[7]   x 50.268 to 65.196
+South  M5     ring_clk                             x 67.308
+South  M5     clk                                  x 69.468
+South  M5     rst_n                                x 71.580
+South  M5     ring_out_frame                       x 73.692
+South  M5     ring_out_data[0] to ring_out_data[7] x 75.852 to 90.732
+South  M5     scan_out[0] to scan_out[15]          x 92.892 to 124.812
+====== ====== ==================================== =====================
+
+The abstract marks every signal pin as ``USE SIGNAL``, ``clk`` and
+``ring_clk`` included. The Liberty models mark ``clk`` and ``ring_clk`` as
+clocks.
+
+2. Clocks
+=========
+
+2.1 Clocks and modes
+--------------------
+
+The block has two clocks, both entering at the south edge. They are
+asynchronous to each other in every mode, and every crossing between them is
+handled inside the block. The table below gives their periods and the
+uncertainty reserved in the timing of the block.
+
+========== ============= ============= ==================== ==================
+Clock      func period   shift period  Setup uncertainty    Hold uncertainty
+========== ============= ============= ==================== ==================
+clk        846 ps        5.0 ns        25 ps                8 ps
+ring_clk   10.0 ns       5.0 ns        300 ps               8 ps
+========== ============= ============= ==================== ==================
+
+The block was timed with every input driven by a BUFx2_ASAP7_75t_L and every
+output loaded with 10 fF, and with 5% on-chip variation on cells and wires.
+The clock pins were driven the same way, so the driver of ``clk`` and
+``ring_clk`` in the chip should be at least that strong.
+
+2.2 Insertion delay
+-------------------
+
+Each clock has its own tree inside the block, built from the clock pin. The
+port budgets of section 3 count from the mean arrival of the clock at the
+registers of the block, not from the clock pin. The table below gives that
+arrival after the pin in func mode, from the path report of run route-4 on the
+final database with sign-off's parasitics. Each register's arrival is taken
+midway between its early and late value, and the SRAM clock pins are left out.
+The port registers are those that a port reaches or that drive one.
+
+========= ====== ================ =========== ================ ============================
+Clock     Corner Mean arrival     Registers   Port registers   Port register arrival
+========= ====== ================ =========== ================ ============================
+clk       SS     358.6 ps         7,828       224              352.2 to 385.7 ps
+clk       FF     208.8 ps         7,828       224              204.3 to 221.8 ps
+ring_clk  SS     243.7 ps         617         547              227.8 to 292.9 ps
+ring_clk  FF     149.1 ps         617         547              139.5 to 181.3 ps
+========= ====== ================ =========== ================ ============================
+
+The specification balances the west input and east output registers to within
+30 ps of their mean arrival. In run route-4 they lay within 6.0 ps of it at
+SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
+
+The chip clock tree must bring each edge to the registers of the block at the
+same time as to the port registers of the equalizer and the decoder. Because
+the tree inside the block adds its insertion delay after the pin, the chip
+tree must reach each clock pin earlier than those neighbouring registers by
+the mean arrival above, at every corner. The Liberty models carry the insertion delay
+as minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
+chip clock tree built on the models can balance against them. What remains of
+the difference between the two arrivals is chip skew, and it is taken from the
+margins of section 3.2.
+
+2.3 Open clock check
+--------------------
+
+One sign-off check of run route-4 is open. At TT the clock pin of the ring
+output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against the
+limit of 60 ps, because the tree put it on one leaf with address registers
+160 um to the north. The register is timed with that slew, and every timing check
+of run route-4 passes with it. A new tree and route are needed to close the
+item, and the block is not signed off until then.
+
+3. Port budgets
+===============
+
+3.1 Budgets
+-----------
+
+The port budgets are the external delays that the constraints of the block
+assume, counted from the mean clock arrival of section 2.2. An input delay is
+the latest time after that arrival at which an input settles, and an output
+delay is the time that the receiving block needs before the next edge. The
+minimum delay of every port is zero. The table below gives the budgets by port
+group and mode.
+
+============================================== ========== ======== ========= =========
+Ports                                          Clock      Kind     func      shift
+============================================== ========== ======== ========= =========
+eq_data, eq_valid, eq_block_start              clk        input    380 ps    380 ps
+fec_stall                                      clk        input    550 ps    550 ps
+fec_soft, fec_valid, fec_block_start           clk        output   550 ps    550 ps
+ring_in_data, ring_in_frame                    ring_clk   input    5.0 ns    2.5 ns
+ring_out_data, ring_out_frame                  ring_clk   output   5.0 ns    2.5 ns
+scan_in[0] to scan_in[14]                      clk        input    423 ps    2.5 ns
+scan_out[0] to scan_out[14]                    clk        output   423 ps    2.5 ns
+scan_in[15]                                    ring_clk   input    5.0 ns    2.5 ns
+scan_out[15]                                   ring_clk   output   5.0 ns    2.5 ns
+============================================== ========== ======== ========= =========
+
+The equalizer abuts the block, so its side of the sample path may take 45% of
+the period. The decoder sits across the lane, so its side of the stall and of
+the soft-bit path may each take 65%, and the soft-bit outputs of the block
+must settle within the remaining 35%. Every output is driven straight from a
+flip-flop. The scan ports get half the period of their chain's clock. The
+resets ``rst_n`` and ``ring_rst_n`` are asynchronous. Inside the block each is
+bounded to one core period (846 ps) from its pin into its synchronizer, and
+has no hold check.
+
+The written SDC of each mode states every budget against one named reference
+register, the register nearest the mean arrival at SS and FF. That register
+changes from run to run. In run route-4 it is
+``u_solver.g_engine[1].u_engine.setup_y_sigma`` for ``clk`` and
+``u_ring.threshold[20]`` for ``ring_clk`` in func mode.
+
+3.2 Margins at the ports
+------------------------
+
+The table below gives the slack left at each port group in func mode when the
+neighbouring block uses exactly the budget of section 3.1. The figures are
+those of the path report of run route-4 on the final database with sign-off's
+parasitics, one corner per session.
+
+================== ============ =========== ============ ===========
+Port group         Setup SS     Hold SS     Setup FF     Hold FF
+================== ============ =========== ============ ===========
+eq inputs          168.9 ps     74.9 ps     308.9 ps     24.3 ps
+fec_stall          61.2 ps      2.8 ps      168.9 ps     1.9 ps
+fec outputs        92.0 ps      104.6 ps    186.4 ps     50.5 ps
+ring inputs        3,956.3 ps   90.2 ps     4,245.3 ps   46.0 ps
+ring outputs       4,448.0 ps   150.5 ps    4,571.9 ps   77.3 ps
+================== ============ =========== ============ ===========
+
+The path report chooses its reference register in a session with one corner
+loaded. Its slacks differ slightly from sign-off's, whose worst hold slack in
+run route-4 was +5.2 ps at FF where the report gives 1.9 ps at the stall
+input. The smaller figure should be used.
+
+Chip skew moves these margins. If the registers of the block are clocked later
+than the neighbour's by some delay, that delay adds to the setup margin of the
+inputs and the hold margin of the outputs, and is taken from the hold margin
+of the inputs and the setup margin of the outputs. The hold figures assume
+that an input changes at the mean arrival itself, so the neighbour's own
+clock-to-output and wire delay add to them. The stall input has the least hold
+margin. The decoder's minimum delay from its clock to ``fec_stall`` at the pin
+must therefore cover any lateness of the clock in this block against the clock
+in the decoder.
+
+The shift-mode margins were not in the path report.
+
+4. Resets and configuration
+===========================
+
+4.1 Reset pins
+--------------
+
+Both resets are active low and asynchronous at the pins. Inside the block each
+passes a two-stage synchronizer in its own domain and is synchronized again
+into the other domain to clear the handshakes between them, so the chip needs
+no timing relation between a reset pin and either clock. Both clocks must run
+during a reset, because the minimum lengths are counted in their periods. The
+table below gives each reset's minimum low time in func mode and what it
+clears (block specification, section 8.2).
+
+============ ===================================== ======================================
+Reset        Minimum low time                      Clears
+============ ===================================== ======================================
+rst_n        4 ring_clk and 8 clk periods (40 ns)  core pipeline, blocks in flight,
+                                                   pending parameter set, core
+                                                   configuration, core sticky flags,
+                                                   the ring's handshake state
+ring_rst_n   4 ring_clk periods (40 ns)            ring registers, ring node, snapshot
+                                                   copy, the core's handshake state
+============ ===================================== ======================================
+
+A core reset alone keeps the ring registers, and the core loads them again
+after it. A ring reset alone returns the ring registers to their reset values
+while the core keeps its configuration until the next transfer. While either
+domain is in reset its ports accept nothing. A reset overrides the stall. In
+shift mode ``test_mode`` is high, the synchronizers pass the reset pins
+straight through and the scan controller owns both resets.
+
+4.2 Start-up
+------------
+
+The resets may be asserted and released in any order, alone or together. A
+start-up that sets the configuration before the first block runs as follows:
+
+1. Hold ``rst_n`` and ``ring_rst_n`` low for at least their minimum lengths,
+   with both clocks running.
+2. Release ``ring_rst_n``. Keep ``ring_in_frame`` low for at least one cycle,
+   and begin no frame within two ``ring_clk`` cycles of the release, because
+   such a frame is ignored whole. Then write the window length, soft-bit scale
+   and initial thresholds where their reset values do not suit (interface
+   specification, section 3.3).
+3. Release ``rst_n``. The core asks the ring for its configuration, loads it
+   and sets ``configured`` (STATUS bit 5). This takes at most 6 ``ring_clk``
+   periods plus 10 ``clk`` periods (about 69 ns) from the later of the two
+   releases.
+4. Start the stream. The first valid cycle outside a block, after
+   ``configured`` is set, in which ``eq_block_start`` and ``eq_valid`` are
+   both high starts block 0.
+
+Until ``configured`` is set the west port accepts nothing. Words presented
+before block 0 are dropped, and their output slots carry ``fec_valid`` low
+with ``fec_soft`` at zero. Because the load after a core reset carries a
+reload, block 0 is sliced with the initial thresholds and starts an empty
+window. Its word 0 reaches the output register 454 valid cycles after it was
+captured. A ring write made after step 3 reaches the core by a configuration
+transfer and takes effect at the next block boundary (block specification,
+section 7.2).
+
+5. Stall
+========
+
+``fec_stall`` comes from the decoder's gearbox. The block registers it once at
+the east edge, in four stall registers that each feed the enable tree of one
+region. A cycle in which the registered stall is low is a valid cycle, and a
+word moves on both stream edges in every valid cycle. In any other cycle every
+core pipeline, store, statistics, window and solver register and every SRAM
+holds behind its clock gate, and the outputs keep their values.
+
+Both neighbours must follow the same rule. The equalizer must register the
+same ``fec_stall`` on the same ``clk`` edge and hold its output register in
+the same cycles as the block. The decoder must count a word only where
+``fec_valid`` is high in a valid cycle, that is, when its own copy of
+``fec_stall`` from one cycle earlier is low. A stall may last any number of
+cycles, in any pattern. The latency is 454 valid cycles whatever the stalls.
+The ring domain, the reset synchronizers, the stall registers and the core's
+end of each clock-domain handshake are never frozen, so configuration
+transfers and ring accesses go on during a stall.
+
+The stall path is single-cycle and has no timing exception. The stall may
+settle 550 ps after the mean clock arrival, and one cycle later the registered
+stall must reach the enable of every clock gate. The table below gives the
+margins at the stall registers in run route-4, taken from the path report of
+section 3.2.
+
+====================================== ============ ============
+Figure                                 SS           FF
+====================================== ============ ============
+setup margin at the stall registers    61.2 ps      168.9 ps
+hold margin at the stall registers     2.8 ps       1.9 ps
+====================================== ============ ============
+
+The paths from the stall registers to the clock gates had +185.3 ps of setup
+slack at SS in run route-4, by the project's clock-target check. The hold
+margin at the stall registers is the smallest of any port (section 3.2).
+
+In the testbench's random stall run, with stalls on at least one cycle in
+eight in bursts of up to 64, the outputs matched the reference model over
+50,384 cycles with one constant latency in the sign-off run of route-4.
+
+6. Power
+========
+
+6.1 Supply pins
+---------------
+
+The block has one supply, VDD with its ground VSS, and its supply pins are the
+vertical M9 straps of its mesh. The straps run the height of the core, 1.6 um
+wide, with the VDD and VSS straps 1.6 um apart edge to edge. Below M9 the grid
+holds an M8 mesh, M6 and M7 links, M5 straps that also reach the SRAMs' M4
+supply pins, and M1 and M2 followpin rails (block specification, section
+11.3). The table below gives the straps in the abstract of run route-4.
+
+====== ======== ===================== ===================== ========= ====================
+Rail   Straps   First strap x (um)    Last strap x (um)     Pitch     Extent y (um)
+====== ======== ===================== ===================== ========= ====================
+VDD    12       9.258 to 10.858       128.058 to 129.658    10.8 um   2.151 to 196.569
+VSS    12       6.058 to 7.658        124.858 to 126.458    10.8 um   2.151 to 196.569
+====== ======== ===================== ===================== ========= ====================
+
+6.2 Feed points
+---------------
+
+The chip feeds the block through bump vias that land on the M9 straps. The
+sign-off of the block therefore feeds each rail only at the points where those
+vias are assumed to land, and not along whole straps. The model is a staggered
+field of twelve bumps per rail, 43.2 um across by 48 um up, on every fourth
+strap of the rail. Each bump is a 16 um pad and is read as three points on its
+strap, at its centre and 6 um above and below it. The table below gives the
+bump centres.
+
+============ ============================== ==============================
+Row y (um)   VDD bumps, x (um)              VSS bumps, x (um)
+============ ============================== ==============================
+26           10.058, 53.258, 96.458         6.858, 50.058, 93.258
+74           31.658, 74.858, 118.058        28.458, 71.658, 114.858
+122          10.058, 53.258, 96.458         6.858, 50.058, 93.258
+170          31.658, 74.858, 118.058        28.458, 71.658, 114.858
+============ ============================== ==============================
+
+A denser field lowers the drop, so the figures of section 6.3 hold where the
+chip's bumps land on these straps at least as densely as in the model. If the
+chip feeds the block in another way, for example from a chip grid above M9 or
+through a sparser field, the drop of the block must be found again with the
+feed points of the chip.
+
+6.3 Static drop
+---------------
+
+The limit is a static drop of 2% of the supply per rail, from the feed points
+to the cells. It is taken at the power of the sign-off workload, with 2.0 mW
+added for each 256x64 SRAM and 0.5 mW for the history SRAM. The table below
+gives the figures of the grid's own run (grid-1, read on the route-1 database)
+and of run route-4.
+
+========== ================ ============= =============
+Run        Power            Drop VDD      Drop VSS
+========== ================ ============= =============
+grid-1     51.3 mW          1.68%         1.41%
+route-4    51.5 mW          1.77%         1.34%
+========== ================ ============= =============
+
+Drops add across levels. The chip must therefore keep the drop of its own
+grid, bumps and package up to the feed points within its total budget less the
+block's 2% per rail. The block should be counted at its limit and not at the
+figure of one run, which moves with each build. The SRAM power is the
+specification's assumption, and the drop figures rest on it.
+
+7. Scan
+=======
+
+Every flop is a scan flop, and the flops are stitched into 16 chains by
+location after placement. Chains 0 to 14 shift on ``clk`` and chain 15 on
+``ring_clk``, both at 200 MHz in shift mode. No chain ends on the first stage
+of a synchronizer. The table below gives the control pins in each mode.
+
+========== =========== ============= =====================================================
+Mode       scan_en     test_mode     Effect
+========== =========== ============= =====================================================
+func       0           0             normal operation
+shift      1           1             every flop takes its scan input, every clock gate
+                                     is open, the reset pins bypass the synchronizers
+========== =========== ============= =====================================================
+
+Because the chains are stitched after placement, their lengths and order
+change from run to run. The flow writes the order of every chain to
+``build/flow/reports/scan_chains.txt``. The table below gives the chain
+lengths of run route-4, as stitched in its final netlist.
+
+============================ ========== ============ ======================
+Chains                       Clock      Flops each   Data at scan_out
+============================ ========== ============ ======================
+0, 7                         clk        521          complement
+1 to 6, 8 to 14              clk        522          as shifted in
+15                           ring_clk   617          complement
+============================ ========== ============ ======================
+
+In run route-4 the 16 chains hold 8,445 flops. Every scan flop used has an
+inverting output only, so a chain of odd length delivers the complement of the
+data shifted in. The scan ports get half the 5 ns shift period in and out
+(section 3.1). Only shift is a signed-off mode, and capture cycles
+(``scan_en`` low with ``test_mode`` high) have not been timed. In run route-4
+the project's scan shift check passed through all 16 chains of the routed
+netlist, with both reset pins toggling at random on every shift cycle (run
+record route-4).
+
+8. Timing models
+================
+
+8.1 Contents
+------------
+
+``make views`` writes one Liberty model of the block for each of SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model is written from the
+final database with the flow's own extraction and the func SDC, in a session
+that loads its corner alone, because with SS and FF loaded together the FF
+model took the clock-to-output times of SS. The SDC's driving cell is left out
+on every input while the model is written, so that no driver delay on the
+clock pin enters the arcs. The driver of each pin in the chip is then part of
+the chip timing.
+
+In the models of run route-4, every output has clock-to-output arcs in tables
+over the load at the pin, which span 0.72 to 46.08 fF or 1.44 to 92.16 fF
+depending on the output. Every data input has setup and hold values against
+its clock, which are single values and do not follow the slew at the pin.
+``clk`` and ``ring_clk`` carry minimum and maximum clock tree path arcs, and
+the reset pins carry setup arcs only. ``scan_en`` and ``test_mode`` carry
+none.
+
+8.2 Limits
+----------
+
+The models have the limits below, and the chip timing must allow for them.
+
+- They describe func mode only. Shift mode has no model and is timed from the
+  netlist, the SPEF and the shift SDC.
+- The SRAM views are typical only. The same view serves every corner, with
+  twice the cell derate (10%) in the constraints of the block, so every figure
+  that runs through a macro is an estimate, and so is the macros' power.
+- They hold no power data. Their area attribute (15,161 um² in run route-4) is
+  not the outline, which is given by the abstract.
+- They rest on the flow's extraction, while the timing figures of this
+  document and of sign-off rest on sign-off's own extraction at each corner.
+
+8.3 What was run
+----------------
+
+The abstract, the three models and both SDC files of run route-4 were written
+by ``make views`` on the route-4 database (run record route-4). The sign-off
+of the block judged that database, its GDS and its netlists, and not the
+views. The read-back of the views is recorded separately, in the run record of
+the views. The project has run no chip-level timing, placement or power-grid
+analysis with the views.
+
+9. Hand-off files
+=================
+
+``make views`` builds the final database if needed and writes the views beside
+it, in ``build/flow`` of the checkout. The ring register map is not a file of
+the flow. It is section 3 of the interface specification. The table below
+lists the hand-off files.
+
+========================= ============================================================
+File                      Content
+========================= ============================================================
+6_final.gds               layout of the block
+cuitzeo_mnc.lef           abstract with outline, pins and obstruction of M1 to M9
+cuitzeo_mnc_ss.lib        timing model at SS, 0.63 V, 100 C
+cuitzeo_mnc_tt.lib        timing model at TT, 0.70 V, 25 C
+cuitzeo_mnc_ff.lib        timing model at FF, 0.77 V, 0 C
+6_final.v                 final netlist, without fillers, taps and end caps
+6_final.spef              parasitics of the final database, flow's extraction
+cuitzeo_mnc_func.sdc      constraints of func mode
+cuitzeo_mnc_shift.sdc     constraints of shift mode
+========================= ============================================================
