@@ -252,6 +252,7 @@ PARASITICS_DIR ?= $(BUILD)/signoff/cuitzeo_mnc/parasitics
 RECORD_DIR     := $(REPORT_DIR)/record
 
 record-reports:
+	rm -rf $(RECORD_DIR)
 	mkdir -p $(RECORD_DIR)
 	status=0; \
 	for corner in ss tt ff; do \

@@ -28,6 +28,7 @@ eco-3        3          swaps on route-2      +4.6      0.0       +6.1      -   
 route-3      3          GDS by hand, sign-off +4.3      0.0       +5.6      0          0      9,514
 route-4      3          make signoff, clean   +5.4      0.0       +5.2      0          0      9,514
 views-1      3          views of route-4      -         -         -         -          -      -
+route-5      3          make signoff, clean   +2.2      0.0       +7.5      0          0      9,574
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
