@@ -105,13 +105,14 @@ place: $(FLOW_DIR)/3_3_detail_place.odb
 # ----------------------------------------------------------------------------
 
 TREE_COMMON := flow/tree_constraints.tcl flow/report_stage.tcl
+ECO_COMMON  := flow/eco_apply.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_droute.tcl
 
 $(eval $(call run_stage,3_4_scan_stitch,flow/scan_stitch.tcl,,$(STAMP_DIR)/3_3_detail_place,$(FLOW_DIR)/3_3_detail_place.odb))
 $(eval $(call run_stage,4_1_cts,flow/cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/3_4_scan_stitch,$(FLOW_DIR)/3_4_scan_stitch.odb))
 $(eval $(call run_stage,4_2_repair_cts,flow/repair_cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_1_cts,$(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call run_stage,5_1_global_route,flow/global_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_2_repair_cts,$(FLOW_DIR)/4_2_repair_cts.odb))
 $(eval $(call run_stage,5_2_detail_route,flow/detail_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/5_1_global_route,$(FLOW_DIR)/5_1_global_route.odb))
-$(eval $(call run_stage,5_3_eco,flow/eco.tcl,flow/eco_apply.tcl $(TREE_COMMON),$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
+$(eval $(call run_stage,5_3_eco,flow/eco.tcl,$(ECO_COMMON) $(TREE_COMMON),$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
 $(eval $(call run_stage,6_1_fill,flow/fill.tcl,,$(STAMP_DIR)/5_3_eco,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call run_stage,6_final,flow/final.tcl,$(TREE_COMMON),$(STAMP_DIR)/6_1_fill,$(FLOW_DIR)/6_1_fill.odb))
 

@@ -1,126 +1,83 @@
 # ============================================================================
 # eco.tcl
-# Threshold-voltage swaps on the routed database
+# Timing repair and incremental route on the routed database
 # ============================================================================
 
 source flow/load.tcl
 source flow/settings.tcl
-source flow/tree_constraints.tcl
-source flow/report_stage.tcl
+source flow/eco_route.tcl
 
-read_stage 5_2_detail_route {ss ff}
-read_tree_constraints
-set block [ord::get_db_block]
+set started [clock seconds]
 
 # ----------------------------------------------------------------------------
 # Extracted starting point
 # ----------------------------------------------------------------------------
 
-proc extract_and_read {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/5_3_eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::build_dir/5_3_eco.spef
-  }
+# Extraction rewrites the routed wires in memory and drops the detailed
+# router's patches, so it runs in a session of its own, and the repair
+# session reads its SPEF
+if {[run_session flow/eco_extract.tcl 5_3_eco_extract_before \
+       ECO_INPUT 5_2_detail_route ECO_NAME 5_3_eco_before] != 0} {
+  error "eco: extraction of the routed database failed"
 }
-
-proc figures {} {
-  return [list [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min] \
-            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-extract_and_read
-lassign [figures] setup_before hold_before slew_before cap_before
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  $setup_before $hold_before $slew_before $cap_before]
-report_stage 5_3_eco_before {ss ff}
+set before [read_figures 5_3_eco_before_figures]
+puts "eco: before, $before"
 
 # ----------------------------------------------------------------------------
-# Setup repair by threshold voltage
+# Repair
 # ----------------------------------------------------------------------------
 
-# The LVT, RVT and SLVT cells of one function and size share their outline
-# and pins, so a swap between them needs no placement or routing change. A
-# miss that needs a new buffer or a larger cell is left for the next routed
-# run, because an incremental detailed route of this block reworks the whole
-# die.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [$inst getMaster]
-}
-
-# The resizer reports each swap to the global router, which must be set up
-# for it. The swaps move no pin, so the detailed wires stay as they are.
-if {$setup_before < $eco_setup_target} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_moves \
-    -match_cell_footprint -max_utilization $max_utilization
-  global_route -end_incremental
-}
-
-# Every change must be a swap within one outline, on a cell that was there
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+set clean [expr {[dict get $before setup_ss] >= $eco_setup_target
+                 && [dict get $before hold_ff] >= $eco_hold_target}]
+set route_attempts 0
+if {$clean} {
+  file copy -force $::build_dir/5_2_detail_route.odb $::build_dir/5_3_eco.odb
+  set changes [dict create cells_added 0 cells_resized 0 cells_swapped 0 wires_destroyed 0 routed 0]
+  set after $before
+  dict set after nets_rerouted 0
+} else {
+  if {[run_session flow/eco_apply.tcl 5_3_eco_apply] != 0} {
+    error "eco: repair session failed"
   }
-  return [lsort $shapes]
-}
-
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    error "eco: $name was added, which the routed database cannot take"
+  set changes [read_figures 5_3_eco_changes]
+  if {[dict get $changes routed]} {
+    set route_attempts [reroute_changes 5_3_eco]
   }
-  set before [dict get $cells_before $name]
-  set after [$inst getMaster]
-  if {$before eq $after} continue
-  if {[$before getWidth] != [$after getWidth] || [pin_shapes $before] ne [pin_shapes $after]} {
-    error "eco: $name changed from [$before getName] to [$after getName], whose outline or pins differ"
+  if {[run_session flow/eco_extract.tcl 5_3_eco_extract_after \
+         ECO_INPUT 5_3_eco ECO_NAME 5_3_eco_after ECO_REFERENCE 5_3_eco_before] != 0} {
+    error "eco: extraction of the repaired database failed"
   }
-  incr swapped
+  set after [read_figures 5_3_eco_after_figures]
 }
-if {[dict size $cells_before] != [llength [$block getInsts]]} {
-  error "eco: cells were removed"
-}
-puts "eco: $swapped cells swapped to another threshold voltage"
-
-# Extraction drops the detailed router's patches from the database in
-# memory, so the swaps are applied to the routed database in a session of
-# their own
-set swap_file [open $::build_dir/5_3_eco_swaps.txt w]
-foreach inst [$block getInsts] {
-  if {[dict get $cells_before [$inst getName]] ne [$inst getMaster]} {
-    puts $swap_file "[$inst getName] [[$inst getMaster] getName]"
-  }
-}
-close $swap_file
-exec [info nameofexecutable] -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 
-lassign [figures] setup_after hold_after slew_after cap_after
-report_stage 5_3_eco {ss ff}
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $::report_dir/5_3_eco_setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $::report_dir/5_3_eco_hold.rpt
-
+if {[dict get $changes routed]} {
+  set route [read_figures 5_3_eco_route]
+} else {
+  set route [dict create route_drc_violations 0 antenna_nets 0 route_seconds 0]
+}
 set report [open $::report_dir/5_3_eco.rpt w]
-foreach {label value unit} [list setup_before $setup_before ps hold_before $hold_before ps \
-                              slew_misses_before $slew_before "" cap_misses_before $cap_before "" \
-                              setup_after $setup_after ps hold_after $hold_after ps \
-                              slew_misses_after $slew_after "" cap_misses_after $cap_after "" \
-                              cells_swapped $swapped ""] {
+foreach {label value unit} [list \
+    setup_before        [dict get $before setup_ss]        ps \
+    hold_before         [dict get $before hold_ff]         ps \
+    slew_misses_before  [dict get $before slew_misses]     "" \
+    cap_misses_before   [dict get $before cap_misses]      "" \
+    setup_after         [dict get $after setup_ss]         ps \
+    hold_after          [dict get $after hold_ff]          ps \
+    slew_misses_after   [dict get $after slew_misses]      "" \
+    cap_misses_after    [dict get $after cap_misses]       "" \
+    cells_swapped       [dict get $changes cells_swapped]  "" \
+    cells_added         [dict get $changes cells_added]    "" \
+    cells_resized       [dict get $changes cells_resized]  "" \
+    wires_destroyed     [dict get $changes wires_destroyed] "" \
+    nets_rerouted       [dict get $after nets_rerouted]    "" \
+    route_attempts      $route_attempts                    "" \
+    route_drc           [dict get $route route_drc_violations] "" \
+    antenna_nets        [dict get $route antenna_nets]     "" \
+    stage_seconds       [expr {[clock seconds] - $started}] ""] {
   if {$unit eq ""} {
     puts $report [format "%-32s %10d" $label $value]
   } else {
@@ -128,5 +85,8 @@ foreach {label value unit} [list setup_before $setup_before ps hold_before $hold
   }
 }
 close $report
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-  $setup_after $hold_after $slew_after $cap_after]
+puts [exec cat $::report_dir/5_3_eco.rpt]
+
+if {[dict get $route route_drc_violations] != 0} {
+  error "eco: [dict get $route route_drc_violations] routing violations left"
+}

@@ -140,11 +140,24 @@ set route_end_iteration         64
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 
-# Threshold-voltage swaps only, which keep every outline and pin. The small
-# margin covers the difference between the flow's extraction and sign-off's.
+# Threshold-voltage swaps come first, since they keep every outline and pin.
+# Hold buffers and resized cells follow only where swaps cannot reach, and
+# their nets are rerouted. The small margins cover the difference between
+# the flow's extraction and sign-off's.
 set eco_setup_target            0
 set eco_setup_margin            3
 set eco_moves                   vt_swap
+set eco_resize_moves            vt_swap,sizeup
+set eco_hold_target             0
+set eco_hold_margin             3
+set eco_hold_buffer             BUFx2_ASAP7_75t_R
+set eco_hold_buffer_limit       40
+set eco_route_attempts          3
+
+# Wires on these layers within the margin of a new, moved or resized cell
+# are rerouted with the cell's own nets
+set eco_clear_layers            {M1 V1 M2}
+set eco_clear_margin            0.054
 
 # ----------------------------------------------------------------------------
 # Finishing
