@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: signoff own-checks all synth floorplan place cts route eco final gds images checks check-negative ci clean FORCE
+.PHONY: signoff own-checks all synth floorplan place cts route eco eco-test final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -142,6 +142,24 @@ route: $(FLOW_DIR)/5_2_detail_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# ECO test
+# ----------------------------------------------------------------------------
+
+# Hold buffers and resized drivers on a copy of a routed database, routed
+# as the routed repair stage routes them. It is not part of make signoff.
+# ECO_TEST_NETS_PER_CELL replaces the bound on rerouted nets, and
+# ECO_TEST_JUDGE_ONLY=1 judges the figures of the last run again.
+ECO_TEST_DB  ?= $(FLOW_DIR)/5_2_detail_route.odb
+ECO_TEST_DIR := $(BUILD)/eco_test
+
+eco-test:
+	@test -f $(ECO_TEST_DB) || { echo "eco-test: $(ECO_TEST_DB) is missing"; exit 1; }
+	mkdir -p $(ECO_TEST_DIR)/logs $(ECO_TEST_DIR)/reports
+	$(if $(filter 1,$(ECO_TEST_JUDGE_ONLY)),,cp $(ECO_TEST_DB) $(ECO_TEST_DIR)/5_2_detail_route.odb)
+	BUILD_DIR=$(ECO_TEST_DIR) $(TIMED) $(ECO_TEST_DIR)/logs/eco_test.time \
+	  $(OPENROAD) -log $(ECO_TEST_DIR)/logs/eco_test.log flow/eco_test.tcl
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -159,6 +159,12 @@ set eco_route_attempts          3
 set eco_clear_layers            {M1 V1 M2}
 set eco_clear_margin            0.054
 
+# Scripted change of the ECO test, and its bound on rerouted nets per new or
+# resized cell
+set eco_test_buffers            20
+set eco_test_resizes            3
+set eco_test_nets_per_cell      10
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
