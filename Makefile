@@ -149,8 +149,9 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # Hold buffers and resized drivers on a copy of a routed database, routed
 # as the routed repair stage routes them. It is not part of make signoff.
-# ECO_TEST_NETS_PER_CELL replaces the bound on rerouted nets, and
-# ECO_TEST_JUDGE_ONLY=1 judges the figures of the last run again.
+# ECO_TEST_NETS_PER_CELL replaces the bound on rerouted nets,
+# ECO_TEST_JUDGE_ONLY=1 judges the figures of the last run again, and
+# ECO_ROUTE_END_ITERATION caps the router's passes.
 ECO_TEST_DB  ?= $(FLOW_DIR)/5_2_detail_route.odb
 ECO_TEST_DIR := $(BUILD)/eco_test
 

@@ -204,15 +204,19 @@ proc nets_over_cells {block cells layers margin} {
   return $found
 }
 
-# Cells that were there keep their place, so that legalization moves only
-# new and resized cells. Nets whose pins changed or moved lose their wires,
+# Cells that were there keep their place, swapped ones included, so that
+# legalization moves only new and resized cells. Nets whose pins changed or moved lose their wires,
 # and the checkpoint holds the new guides for the detailed router.
 proc finish_changes {block cells_before nets_before} {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [$inst getMaster]} continue
+    set old_master [lindex [dict get $cells_before $name] 0]
+    set new_master [$inst getMaster]
+    if {$old_master ne $new_master
+        && ([$old_master getWidth] != [$new_master getWidth]
+            || [pin_shapes $old_master] ne [pin_shapes $new_master])} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
