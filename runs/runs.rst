@@ -27,6 +27,7 @@ eco-2        3          stopped in routing    -         -         -         -   
 eco-3        3          swaps on route-2      +4.6      0.0       +6.1      -          -      -
 route-3      3          GDS by hand, sign-off +4.3      0.0       +5.6      0          0      9,514
 route-4      3          make signoff, clean   +5.4      0.0       +5.2      0          0      9,514
+eco-4        3          ECO test on route-4   +5.3      0.0       +11.5     -          0      9,649
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -34,5 +35,7 @@ The records of these runs are in this folder under the run's name.
 For route-1 and route-2 the DRC column is the router's count; the kit deck
 found 113 markers in two rules in each (run records route-1 and route-2).
 From route-3 on, both the router and the kit deck found none. The records of
-eco-2 and eco-3 are in eco-2.rst. The hold figures of route-3 and later are
-sign-off's at FF; earlier ones are the flow's.
+eco-2 and eco-3 are in eco-2.rst. The hold figures of route-3 to
+route-4 are sign-off's at FF; earlier ones are the flow's. Run eco-4 is the
+ECO test (20 hold buffers and three resized cells on the route-4 routed
+database), with the flow's extraction and the router's count.
