@@ -35,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: record-reports signoff own-checks all synth floorplan place cts route eco final gds images checks check-negative ci clean FORCE
+.PHONY: record-reports signoff own-checks all synth floorplan place cts route eco eco-test final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -105,13 +105,14 @@ place: $(FLOW_DIR)/3_3_detail_place.odb
 # ----------------------------------------------------------------------------
 
 TREE_COMMON := flow/tree_constraints.tcl flow/report_stage.tcl
+ECO_COMMON  := flow/eco_apply.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/eco_droute.tcl
 
 $(eval $(call run_stage,3_4_scan_stitch,flow/scan_stitch.tcl,,$(STAMP_DIR)/3_3_detail_place,$(FLOW_DIR)/3_3_detail_place.odb))
 $(eval $(call run_stage,4_1_cts,flow/cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/3_4_scan_stitch,$(FLOW_DIR)/3_4_scan_stitch.odb))
 $(eval $(call run_stage,4_2_repair_cts,flow/repair_cts.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_1_cts,$(FLOW_DIR)/4_1_cts.odb))
 $(eval $(call run_stage,5_1_global_route,flow/global_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/4_2_repair_cts,$(FLOW_DIR)/4_2_repair_cts.odb))
 $(eval $(call run_stage,5_2_detail_route,flow/detail_route.tcl,$(TREE_COMMON),$(STAMP_DIR)/5_1_global_route,$(FLOW_DIR)/5_1_global_route.odb))
-$(eval $(call run_stage,5_3_eco,flow/eco.tcl,flow/eco_apply.tcl $(TREE_COMMON),$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
+$(eval $(call run_stage,5_3_eco,flow/eco.tcl,$(ECO_COMMON) $(TREE_COMMON),$(STAMP_DIR)/5_2_detail_route,$(FLOW_DIR)/5_2_detail_route.odb))
 $(eval $(call run_stage,6_1_fill,flow/fill.tcl,,$(STAMP_DIR)/5_3_eco,$(FLOW_DIR)/5_3_eco.odb))
 $(eval $(call run_stage,6_final,flow/final.tcl,$(TREE_COMMON),$(STAMP_DIR)/6_1_fill,$(FLOW_DIR)/6_1_fill.odb))
 
@@ -141,6 +142,25 @@ route: $(FLOW_DIR)/5_2_detail_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# ECO test
+# ----------------------------------------------------------------------------
+
+# Hold buffers and resized drivers on a copy of a routed database, routed
+# as the routed repair stage routes them. It is not part of make signoff.
+# ECO_TEST_NETS_PER_CELL replaces the bound on rerouted nets,
+# ECO_TEST_JUDGE_ONLY=1 judges the figures of the last run again, and
+# ECO_ROUTE_END_ITERATION caps the router's passes.
+ECO_TEST_DB  ?= $(FLOW_DIR)/5_2_detail_route.odb
+ECO_TEST_DIR := $(BUILD)/eco_test
+
+eco-test:
+	@test -f $(ECO_TEST_DB) || { echo "eco-test: $(ECO_TEST_DB) is missing"; exit 1; }
+	mkdir -p $(ECO_TEST_DIR)/logs $(ECO_TEST_DIR)/reports
+	$(if $(filter 1,$(ECO_TEST_JUDGE_ONLY)),,cp $(ECO_TEST_DB) $(ECO_TEST_DIR)/5_2_detail_route.odb)
+	BUILD_DIR=$(ECO_TEST_DIR) $(TIMED) $(ECO_TEST_DIR)/logs/eco_test.time \
+	  $(OPENROAD) -log $(ECO_TEST_DIR)/logs/eco_test.log flow/eco_test.tcl
 
 # ----------------------------------------------------------------------------
 # Layout pictures
