@@ -30,6 +30,7 @@ route-4      3          make signoff, clean   +5.4      0.0       +5.2      0   
 views-1      3          views of route-4      -         -         -         -          -      -
 route-5      3          make signoff, clean   +2.2      0.0       +7.5      0          0      9,574
 eco-4        3          ECO test on route-4   +5.3      0.0       +11.5     -          0      9,649
+route-6      3          make signoff, clean   +4.6      0.0       -0.4      0          1      9,573
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -38,6 +39,8 @@ For route-1 and route-2 the DRC column is the router's count; the kit deck
 found 113 markers in two rules in each (run records route-1 and route-2).
 From route-3 on, both the router and the kit deck found none. The records of
 eco-2 and eco-3 are in eco-2.rst. The hold figures of route-3 and the later
-route runs are sign-off's at FF; earlier ones are the flow's. Run eco-4 is the
+route runs are sign-off's at FF; earlier ones are the flow's. The DRC
+column of route-6 is the corner-spacing marker that sign-off's routing
+check found on M2. Run eco-4 is the
 ECO test (20 hold buffers and three resized cells on the route-4 routed
 database), with the flow's extraction and the router's count.

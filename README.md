@@ -18,53 +18,70 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 ## Targets and results
 
 The table compares the specification's targets with the whole sign-off run
-on the database of run route-4, which `make signoff` built from a clean
-checkout (RTL frozen at commit 56f11f0); the run was repeated on the same
-files at the commit that records it. Run records are in `runs/`; open items stand in
-`signoff/pending`.
+of run route-5, in which `make signoff` built the block from a clean
+checkout of commit 8399a96 (RTL frozen at commit 56f11f0). Run records are
+in `runs/`, and open items stand in `signoff/pending`.
 
 | Target                                    | Limit                  | Measured                             | Source          |
 |-------------------------------------------|------------------------|--------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +5.4 ps (met)                        | route-4 sign-off |
-| Setup in shift at SS                      | slack >= 0             | +49.2 ps (met)                       | route-4 sign-off |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +5.2 ps at FF (met)                  | route-4 sign-off |
-| Setup slack from the registered stall, SS | >= 0                   | +185.3 ps (met)                      | clock_targets, route-4 |
-| Port registers against the mean arrival   | within 30 ps           | 6.0 ps at SS (met)                   | clock_targets, route-4 |
-| Clock-pin slew at TT                      | <= 60 ps               | 77.5 ps on 1 ring_clk pin (missed)   | route-4 sign-off |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 274 ps, 11.3 fF (met)                | route-4 sign-off |
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | route-5 sign-off |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | route-5 sign-off |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | route-5 sign-off |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | clock_targets, route-5 |
+| Port registers against the mean arrival   | within 30 ps           | 8.0 ps at SS (met)                   | clock_targets, route-5 |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | route-5 sign-off |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | route-5 sign-off |
 | Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
 | Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
 | 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,384 cycles (met)           | bench, stalls   |
 | Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
-| Starting utilization                      | 54%                    | 53.1%, 61.2% routed                  | place-3, route-4 |
-| SLVT share of cells                       | <= 35%                 | 12.95% (met)                         | layout_targets, route-4 |
-| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-4 sign-off |
-| Static IR drop per rail                   | <= 2%                  | 1.77% VDD, 1.34% VSS (met)           | route-4 sign-off |
-| DRC, LVS, routing                         | no new class of error  | none (met)                           | route-4 sign-off |
-| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | route-4 sign-off |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF OPEN, 28 pass, 1 open        | route-4 sign-off |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | place-3, route-5 |
+| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | layout_targets, route-5 |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-5 sign-off |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | route-5 sign-off |
+| DRC, LVS, routing                         | no new class of error  | none (met)                           | route-5 sign-off |
+| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | route-5 sign-off |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF FAIL (see below)             | route-5, route-6 |
 
-The design is not signed off. One check is open: the clock-pin slew at TT
-on one ring_clk register (u_ring.ring_out_data[4]), whose leaf of the tree
-spans 160 um from the south edge to the address registers; it needs a new
-tree and route and stands in `signoff/pending`. Every other check of the
-sign-off command passes, with setup and hold met in both modes at SS, TT and
-FF on extracted parasitics. The project's own scripts (four-state reset on
-the RTL and the synthesized netlist, scan shift of all 16 chains of the
-routed netlist with both reset pins toggling, layout and clock targets)
-pass on the route-4 database; the clock-target script passed on its second
-run, after a fault in its SPEF lookup (run record route-4). The figures that
-rest on the SRAMs' typical-only views (paths through the macros, their
-power) are estimates.
+The design is not signed off. In run route-5 every check of the sign-off
+command on the design passed, and so did every own script, but the verdict
+was SIGNOFF FAIL because the pending list still held the two rows of the
+clock-pin slew that the run had closed. Run route-6 repeated it at commit
+61ccc7c with the list emptied. Its tree repair stage is not repeatable on
+this machine, and it ended 0.4 ps short of hold at FF on one scan input,
+with one corner-spacing marker on M2 that only sign-off's rules check
+(run record route-6). The routed repair stage that adds hold buffers (run
+record eco-4) came after that commit.
 
-Two weaknesses are known. A mutant that opens the history SRAM's clock gate
-on every valid cycle survives the bench, because it changes only when the
-macro is clocked, not any port; a bench check of the gate would have to
-look inside the design, which the sign-off bench does not allow. The
-routed repair stage can only swap threshold voltages, since an incremental
-detailed route of this block reworks the whole die (run record eco-2).
+The clock-pin slew of run route-4 is closed at its cause (run record
+route-5). The ring's register file sits by its consumers, 80 to 200 um
+north of its pins, and the tree had put an output register at the pins on
+one leaf with address registers 129 um away. A ring_clk leaf may now reach
+at most 50 um from its buffer, and far leaves are split into groups of
+50 um, each with its own buffer. The largest ring_clk leaf span fell from
+129.4 to 38.6 um, and the worst clock-pin slew at TT from 77.5 to 43.1 ps.
+The repair stages see the `eq_*` and `fec_stall` inputs 10 ps early for
+hold, which widened hold at the stall input from 5.2 to 12.9 ps at FF. The
+figures that rest on the SRAMs' typical-only views (paths through the
+macros, their power) are estimates.
+
+Known weaknesses:
+
+- A mutant that opens the history SRAM's clock gate on every valid cycle
+  survives the bench, because it changes only when the macro is clocked,
+  not any port. A bench check of the gate would have to look inside the
+  design, which the sign-off bench does not allow.
+- The tree repair stage gives different databases from the same inputs at
+  the same thread count (runs route-5 and route-6), so a rerun can land a
+  few ps either side of the limits.
+- The routed repair stage's hold and sizing paths have run on single
+  databases only (runs eco-4 and route-6's database), not in a full
+  `make signoff`.
+- IR drop is judged at an assumed bump field (spec 11.3), not at the chip's
+  own bumps.
+
 `runs/signoff.csv` holds the figures that `make signoff RECORD=1` wrote
-(`signoff run --record`) in run route-4.
+(`signoff run --record`) in run route-5.
 
 ## Test command
 
