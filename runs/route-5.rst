@@ -117,7 +117,9 @@ routed repair      104       +2.2         +7.5        +5.4        61.4
 sign-off, SS/FF    -         +2.2         +7.5        +5.4        61.4
 ================== ========= ============ =========== =========== =========
 
-The hold figures of the tree repair and global route stages include the
+The routed picture ``runs/layout.png`` and the placed picture
+``runs/layout_placed.png`` were drawn from this run's databases by ``make
+images``. The hold figures of the tree repair and global route stages include the
 10 ps of input hold margin. Global routing had no overflow. Its layer usage
 was M2 40.3%, M3 42.4%, M4 11.9%, M5 17.0%, M6 13.5% and M7 4.1%. The
 detailed router went from 13,116 violations to 1,404, 777, 19 and 0. The
