@@ -26,8 +26,17 @@ straps.
 The function is given in the block specification (Cuitzeo-MNC block
 specification) and the ports, transfer rule and register map in the interface
 specification (Cuitzeo-MNC interface specification). Figures that depend on
-the layout are those of run route-4, and each names its run. Run route-4 is
-not signed off, because one sign-off check is open (section 2.3).
+the layout come from run route-5, which built the block from a clean checkout,
+and each names its run. Where route-5 has no figure of its own, the
+figure of run route-4 is given and named.
+
+The block is not signed off. Every design check of the sign-off command
+passed on the database of run route-5, but its verdict was a failure because
+the pending list still held two rows for a check that the run had closed. Run
+route-6 repeated route-5 with the list emptied, and missed hold at FF by
+0.4 ps on one scan input and had one corner-spacing marker on M2. The README
+gives the current sign-off state. The figures of this document will be
+replaced by those of the run that signs the block off.
 
 1.1 Outline
 -----------
@@ -48,7 +57,9 @@ symbol i of the equalizer's output faces symbol i of the soft-bit output
 across the block. Within a bus the pins are spaced on routing tracks at 1.824
 um (west), 1.440 um (east) and 2.112 um (south), with a few steps one track
 wider. The table below gives the pin centres along each edge in the abstract
-of run route-4, which holds every exact position.
+of run route-4, which holds every exact position. The final layout of run
+route-5 has every pin of the table at the same centre. Its abstract was not
+written (section 8.3), so the positions were read from its final DEF.
 
 ====== ====== ==================================== =====================
 Edge   Layer  Pins                                 Centre (um)
@@ -109,23 +120,24 @@ The clock pins were driven the same way, so the driver of ``clk`` and
 Each clock has its own tree inside the block, built from the clock pin. The
 port budgets of section 3 count from the mean arrival of the clock at the
 registers of the block, not from the clock pin. The table below gives that
-arrival after the pin in func mode, from the path report of run route-4 on the
+arrival after the pin in func mode, from the path report of run route-5 on the
 final database with sign-off's parasitics. Each register's arrival is taken
 midway between its early and late value, and the SRAM clock pins are left out.
-The port registers are those that a port reaches or that drive one.
+The port registers are those that a port reaches or that drive one. The mean
+arrivals agree with sign-off's own clock arrival figures of the run.
 
-========= ====== ================ =========== ================ ============================
-Clock     Corner Mean arrival     Registers   Port registers   Port register arrival
-========= ====== ================ =========== ================ ============================
-clk       SS     358.6 ps         7,828       224              352.2 to 385.7 ps
-clk       FF     208.8 ps         7,828       224              204.3 to 221.8 ps
-ring_clk  SS     243.7 ps         617         547              227.8 to 292.9 ps
-ring_clk  FF     149.1 ps         617         547              139.5 to 181.3 ps
-========= ====== ================ =========== ================ ============================
+======= ========= ====== ============= =========== ============== =======================
+Run     Clock     Corner Mean arrival  Registers   Port registers Port register arrival
+======= ========= ====== ============= =========== ============== =======================
+route-5 clk       SS     369.3 ps      7,828       224            357.3 to 392.7 ps
+route-5 clk       FF     215.5 ps      7,828       224            205.6 to 224.5 ps
+route-5 ring_clk  SS     243.5 ps      617         547            227.7 to 301.1 ps
+route-5 ring_clk  FF     149.2 ps      617         547            139.2 to 187.6 ps
+======= ========= ====== ============= =========== ============== =======================
 
 The specification balances the west input and east output registers to within
-30 ps of their mean arrival. In run route-4 they lay within 6.0 ps of it at
-SS, 3.6 ps at TT and 2.8 ps at FF (run record route-4).
+30 ps of their mean arrival. In run route-5 they lay within 8.0 ps of it at
+SS, 5.5 ps at TT and 5.1 ps at FF, by the project's clock-target check.
 
 The chip clock tree must bring each edge to the registers of the block at the
 same time as to the port registers of the equalizer and the decoder. Because
@@ -137,15 +149,8 @@ chip clock tree built on the models can balance against them. What remains of
 the difference between the two arrivals is chip skew, and it is taken from the
 margins of section 3.2.
 
-2.3 Open clock check
---------------------
-
-One sign-off check of run route-4 is open. At TT the clock pin of the ring
-output register ``u_ring.ring_out_data[4]`` has a slew of 77.5 ps against the
-limit of 60 ps, because the tree put it on one leaf with address registers
-160 um to the north. The register is timed with that slew, and every timing check
-of run route-4 passes with it. A new tree and route are needed to close the
-item, and the block is not signed off until then.
+The clock-pin slew of every register is within 60 ps at TT (43.1 ps at worst
+in run route-5). The SRAM clock pins are held to their Liberty limit instead.
 
 3. Port budgets
 ===============
@@ -184,33 +189,38 @@ bounded to one core period (846 ps) from its pin into its synchronizer, and
 has no hold check.
 
 The written SDC of each mode states every budget against one named reference
-register, the register nearest the mean arrival at SS and FF. That register
-changes from run to run. In run route-4 it is
-``u_solver.g_engine[1].u_engine.setup_y_sigma`` for ``clk`` and
-``u_ring.threshold[20]`` for ``ring_clk`` in func mode.
+register of each clock, the register whose clock arrival lies nearest the mean
+at SS and FF. The register is chosen again in every build and changes with
+it, so it must be taken from the written SDC that comes with the views.
 
 3.2 Margins at the ports
 ------------------------
 
 The table below gives the slack left at each port group in func mode when the
 neighbouring block uses exactly the budget of section 3.1. The figures are
-those of the path report of run route-4 on the final database with sign-off's
-parasitics, one corner per session.
+those of the path report of run route-5 on the final database with sign-off's
+parasitics, one corner per session. The report reads the parasitics before the
+constraints, as sign-off does, so it takes the same reference registers and
+its figures agree with sign-off's (151.2 ps of setup at the stall input at FF
+and 99.6 ps at the soft-bit outputs at SS, for example).
 
-================== ============ =========== ============ ===========
-Port group         Setup SS     Hold SS     Setup FF     Hold FF
-================== ============ =========== ============ ===========
-eq inputs          168.9 ps     74.9 ps     308.9 ps     24.3 ps
-fec_stall          61.2 ps      2.8 ps      168.9 ps     1.9 ps
-fec outputs        92.0 ps      104.6 ps    186.4 ps     50.5 ps
-ring inputs        3,956.3 ps   90.2 ps     4,245.3 ps   46.0 ps
-ring outputs       4,448.0 ps   150.5 ps    4,571.9 ps   77.3 ps
-================== ============ =========== ============ ===========
+======= ============== ============ =========== ============ ===========
+Run     Port group     Setup SS     Hold SS     Setup FF     Hold FF
+======= ============== ============ =========== ============ ===========
+route-5 eq inputs      126.0 ps     96.3 ps     289.2 ps     34.1 ps
+route-5 fec_stall      29.3 ps      30.9 ps     151.2 ps     12.9 ps
+route-5 fec outputs    99.6 ps      97.9 ps     190.8 ps     45.5 ps
+route-5 ring inputs    3,955.3 ps   94.2 ps     4,252.9 ps   46.0 ps
+route-5 ring outputs   4,454.7 ps   144.9 ps    4,571.9 ps   76.6 ps
+======= ============== ============ =========== ============ ===========
 
-The path report chooses its reference register in a session with one corner
-loaded. Its slacks differ slightly from sign-off's, whose worst hold slack in
-run route-4 was +5.2 ps at FF where the report gives 1.9 ps at the stall
-input. The smaller figure should be used.
+The repair stages of the flow see ``eq_*`` and ``fec_stall`` arrive 10 ps
+early for hold. This margin belongs to the flow alone and is not in the
+written SDC. It keeps hold margin at those inputs when the block is timed
+again in the chip, and it raised hold at the stall input at FF from 5.2 ps in
+run route-4 to 12.9 ps. It cost the stall input about 22 ps of setup at SS
+against run route-4 (run record route-5). The worst hold slack of the block
+in run route-5, +7.5 ps at FF, is on an internal scan input and not at a port.
 
 Chip skew moves these margins. If the registers of the block are clocked later
 than the neighbour's by some delay, that delay adds to the setup margin of the
@@ -222,7 +232,11 @@ margin. The decoder's minimum delay from its clock to ``fec_stall`` at the pin
 must therefore cover any lateness of the clock in this block against the clock
 in the decoder.
 
-The shift-mode margins were not in the path report.
+The path report covers func mode only, so the shift-mode margins of the port
+groups were not reported. Sign-off's worst shift-mode figures in run route-5
+were +55.9 ps of setup at SS (``rst_n`` into its synchronizer), +1,954.7 ps
+of output setup at SS (``ring_out_data[4]``) and +43.2 ps of output hold at
+FF (``scan_out[14]``).
 
 4. Resets and configuration
 ===========================
@@ -309,23 +323,27 @@ transfers and ring accesses go on during a stall.
 The stall path is single-cycle and has no timing exception. The stall may
 settle 550 ps after the mean clock arrival, and one cycle later the registered
 stall must reach the enable of every clock gate. The table below gives the
-margins at the stall registers in run route-4, taken from the path report of
+margins at the stall registers in run route-5, taken from the path report of
 section 3.2.
 
-====================================== ============ ============
-Figure                                 SS           FF
-====================================== ============ ============
-setup margin at the stall registers    61.2 ps      168.9 ps
-hold margin at the stall registers     2.8 ps       1.9 ps
-====================================== ============ ============
+======= ====================================== ============ ============
+Run     Figure                                 SS           FF
+======= ====================================== ============ ============
+route-5 setup margin at the stall registers    29.3 ps      151.2 ps
+route-5 hold margin at the stall registers     30.9 ps      12.9 ps
+route-5 setup slack to the clock gates         177.9 ps     -
+======= ====================================== ============ ============
 
-The paths from the stall registers to the clock gates had +185.3 ps of setup
-slack at SS in run route-4, by the project's clock-target check. The hold
-margin at the stall registers is the smallest of any port (section 3.2).
+The slack to the clock gates is that of the paths from the stall registers to
+the enables, by the project's clock-target check, which times them at SS only.
+The hold margin at the stall registers is the smallest of any port at both
+corners (section 3.2).
 
 In the testbench's random stall run, with stalls on at least one cycle in
 eight in bursts of up to 64, the outputs matched the reference model over
-50,384 cycles with one constant latency in the sign-off run of route-4.
+50,153 cycles (13,028 of them stalled) with a constant latency of 454 valid
+cycles in the sign-off run of route-5. The same case passed on the
+synthesized and the final netlist.
 
 6. Power
 ========
@@ -338,7 +356,8 @@ vertical M9 straps of its mesh. The straps run the height of the core, 1.6 um
 wide, with the VDD and VSS straps 1.6 um apart edge to edge. Below M9 the grid
 holds an M8 mesh, M6 and M7 links, M5 straps that also reach the SRAMs' M4
 supply pins, and M1 and M2 followpin rails (block specification, section
-11.3). The table below gives the straps in the abstract of run route-4.
+11.3). The table below gives the straps in the abstract of run route-4. The
+final layout of run route-5 has the same straps.
 
 ====== ======== ===================== ===================== ========= ====================
 Rail   Straps   First strap x (um)    Last strap x (um)     Pitch     Extent y (um)
@@ -380,13 +399,13 @@ The limit is a static drop of 2% of the supply per rail, from the feed points
 to the cells. It is taken at the power of the sign-off workload, with 2.0 mW
 added for each 256x64 SRAM and 0.5 mW for the history SRAM. The table below
 gives the figures of the grid's own run (grid-1, read on the route-1 database)
-and of run route-4.
+and of the sign-off of run route-5.
 
 ========== ================ ============= =============
 Run        Power            Drop VDD      Drop VSS
 ========== ================ ============= =============
 grid-1     51.3 mW          1.68%         1.41%
-route-4    51.5 mW          1.77%         1.34%
+route-5    51.7 mW          1.80%         1.35%
 ========== ================ ============= =============
 
 Drops add across levels. The chip must therefore keep the drop of its own
@@ -414,24 +433,24 @@ shift      1           1             every flop takes its scan input, every cloc
 Because the chains are stitched after placement, their lengths and order
 change from run to run. The flow writes the order of every chain to
 ``build/flow/reports/scan_chains.txt``. The table below gives the chain
-lengths of run route-4, as stitched in its final netlist.
+lengths of run route-5, as stitched in its final netlist.
 
-============================ ========== ============ ======================
-Chains                       Clock      Flops each   Data at scan_out
-============================ ========== ============ ======================
-0, 7                         clk        521          complement
-1 to 6, 8 to 14              clk        522          as shifted in
-15                           ring_clk   617          complement
-============================ ========== ============ ======================
+======= ============================ ========== ============ ======================
+Run     Chains                       Clock      Flops each   Data at scan_out
+======= ============================ ========== ============ ======================
+route-5 0, 7                         clk        521          complement
+route-5 1 to 6, 8 to 14              clk        522          as shifted in
+route-5 15                           ring_clk   617          complement
+======= ============================ ========== ============ ======================
 
-In run route-4 the 16 chains hold 8,445 flops. Every scan flop used has an
+In run route-5 the 16 chains hold 8,445 flops. Every scan flop used has an
 inverting output only, so a chain of odd length delivers the complement of the
 data shifted in. The scan ports get half the 5 ns shift period in and out
 (section 3.1). Only shift is a signed-off mode, and capture cycles
-(``scan_en`` low with ``test_mode`` high) have not been timed. In run route-4
+(``scan_en`` low with ``test_mode`` high) have not been timed. In run route-5
 the project's scan shift check passed through all 16 chains of the routed
-netlist, with both reset pins toggling at random on every shift cycle (run
-record route-4).
+netlist, with both reset pins toggling at random on every shift cycle, and
+found chains 0, 7 and 15 inverting (run record route-5).
 
 8. Timing models
 ================
@@ -439,22 +458,34 @@ record route-4).
 8.1 Contents
 ------------
 
-``make views`` writes one Liberty model of the block for each of SS (0.63 V,
-100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model is written from the
-final database with the flow's own extraction and the func SDC, in a session
-that loads its corner alone, because with SS and FF loaded together the FF
-model took the clock-to-output times of SS. The SDC's driving cell is left out
-on every input while the model is written, so that no driver delay on the
-clock pin enters the arcs. The driver of each pin in the chip is then part of
-the chip timing.
+``make views`` writes two Liberty models of the block for each of SS (0.63 V,
+100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The model of the corner
+(``cuitzeo_mnc_<corner>.lib``) serves setup analysis, and its early companion
+(``cuitzeo_mnc_<corner>_early.lib``) is read with ``read_liberty -min`` for
+hold analysis. Both are written from the final database with the flow's own
+extraction and the func SDC, in a session that loads its corner alone,
+because with SS and FF loaded together the FF model took the clock-to-output
+times of SS. The SDC's driving cell is left out on every input while the
+models are written, so that no driver delay on the clock pin enters the arcs.
+The driver of each pin in the chip is then part of the chip timing.
 
-In the models of run route-4, every output has clock-to-output arcs in tables
-over the load at the pin, which span 0.72 to 46.08 fF or 1.44 to 92.16 fF
-depending on the output. Every data input has setup and hold values against
-its clock, which are single values and do not follow the slew at the pin.
-``clk`` and ``ring_clk`` carry minimum and maximum clock tree path arcs, and
-the reset pins carry setup arcs only. ``scan_en`` and ``test_mode`` carry
-none.
+The model writer sets the derates of the SDC aside. The delays of the
+database are therefore written to SDF, derated there by the early and late
+derates of the SDC for each side and cell type, and read back before the model
+is written, so every arc carries the on-chip variation that sign-off uses.
+Every data input has setup and hold values against its clock, which are
+single values and do not follow the slew at the pin. Every output has
+clock-to-output tables over the load at the pin. They hold the annotated
+arrival exactly at the SDC load of 10 fF, wire included, and for any other
+load the driver's share is derated. The early companion keeps the setup and
+hold values of the model and takes its output tables from a model written
+from early delays on both sides, so hold at the receiving registers sees the
+earliest clock to output. ``clk`` and ``ring_clk`` carry minimum and maximum
+clock tree path arcs, and the reset pins carry setup arcs only. ``scan_en``
+and ``test_mode`` carry none. VDD and VSS are supply pins (``pg_pin``) with
+the voltage map of the cell library. In the models of run route-4 the load
+index of the output tables spanned 0.72 to 46.08 fF or 1.44 to 92.16 fF,
+depending on the output.
 
 8.2 Limits
 ----------
@@ -466,20 +497,47 @@ The models have the limits below, and the chip timing must allow for them.
 - The SRAM views are typical only. The same view serves every corner, with
   twice the cell derate (10%) in the constraints of the block, so every figure
   that runs through a macro is an estimate, and so is the macros' power.
+- Away from the SDC load the output tables follow the lumped table of the
+  driving cell. On the route-4 database at 20 fF, the clock to output of the
+  models was up to 27 ps later than flat timing at ``scan_out`` and up to
+  12 ps later at ``fec_*`` (SS), in the late and the early model alike. That
+  is pessimistic for setup and optimistic for hold at the receiving registers,
+  so hold at the decoder with a load above 10 fF needs that margin.
 - They hold no power data. Their area attribute (15,161 um² in run route-4) is
   not the outline, which is given by the abstract.
-- They rest on the flow's extraction, while the timing figures of this
-  document and of sign-off rest on sign-off's own extraction at each corner.
+- They rest on the flow's extraction. The extraction rules of the kit hold one
+  corner, so one SPEF serves every timing corner, and in run route-4 the
+  sign-off parasitics of SS, TT and FF had the same content as the flow's
+  SPEF.
+- OpenSTA's ``report_lib_cell`` crashes on the clock tree path arcs, which
+  have no related pin. Timing reads them normally.
 
 8.3 What was run
 ----------------
 
-The abstract, the three models and both SDC files of run route-4 were written
-by ``make views`` on the route-4 database (run record route-4). The sign-off
-of the block judged that database, its GDS and its netlists, and not the
-views. The read-back of the views is recorded separately, in the run record of
+The views of run route-5 were not built. The abstract, the three models and
+both SDC files of run route-4 were written by ``make views`` on the route-4
+database, before the models were written as section 8.1 describes. Run
+views-1 read them back with ``make views-check``, which compares the abstract
+with the final DEF and times each model alone in a wrapper against flat
+timing of the same database with sign-off's parasitics, one corner per
+session. It fails on any difference over 5 ps at the SDC load.
+
+The route-4 abstract matched the final DEF exactly in outline and pins, and
+carried the same supply straps. The route-4 models failed at every corner.
+They held no on-chip variation, which made the inputs 12 to 44 ps optimistic,
+they counted the output load twice, which made clock to output 17 to 53 ps
+late, and hold at the receiving registers read the late tables, 40 to 112 ps
+after the earliest arrival. Their supplies were signal inputs. Models
+rewritten from the route-4 database with the present scripts, early
+companions included, agreed with flat timing to within 0.1 ps at the SDC
+load, at every port group and corner (run record views-1).
+
+The written SDC files, the final netlist and the GDS were not read back. The
+sign-off of the block judges the database, its GDS and its netlists, and not
 the views. The project has run no chip-level timing, placement or power-grid
-analysis with the views.
+analysis with the views. The read-back will be run again on the views of the
+run that signs the block off.
 
 9. Hand-off files
 =================
@@ -495,8 +553,11 @@ File                      Content
 6_final.gds               layout of the block
 cuitzeo_mnc.lef           abstract with outline, pins and obstruction of M1 to M9
 cuitzeo_mnc_ss.lib        timing model at SS, 0.63 V, 100 C
+cuitzeo_mnc_ss_early.lib  early companion at SS, read with ``read_liberty -min``
 cuitzeo_mnc_tt.lib        timing model at TT, 0.70 V, 25 C
+cuitzeo_mnc_tt_early.lib  early companion at TT, read with ``read_liberty -min``
 cuitzeo_mnc_ff.lib        timing model at FF, 0.77 V, 0 C
+cuitzeo_mnc_ff_early.lib  early companion at FF, read with ``read_liberty -min``
 6_final.v                 final netlist, without fillers, taps and end caps
 6_final.spef              parasitics of the final database, flow's extraction
 cuitzeo_mnc_func.sdc      constraints of func mode
