@@ -33,7 +33,7 @@ in `runs/`, and open items stand in `signoff/pending`.
 | Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | route-5 sign-off |
 | Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
 | Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
-| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,384 cycles (met)           | bench, stalls   |
+| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | bench, stalls   |
 | Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
 | Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | place-3, route-5 |
 | SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | layout_targets, route-5 |
