@@ -103,11 +103,22 @@ wrapper against flat timing of the block (run record views-1).
 
 ## Required tools
 
-The block is built and judged with the tools of the `chip` machine image:
-`signoff` (the sign-off command, which the project never wraps or copies),
-OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in
-slang front end, Verilator, Icarus Verilog, KLayout and Python 3. `.ci/run`
-installs the Debian package `time` if it is missing.
+The block is built and judged with the tools below, at the versions that
+the runs in `runs/` used.
+
+| Tool                                   | Version   | Use                                          |
+|----------------------------------------|-----------|----------------------------------------------|
+| `signoff`                              | 1.6d      | sign-off command, never wrapped or copied    |
+| OpenROAD                               | 26Q2      | floorplan to GDS stages, own checks          |
+| OpenROAD-flow-scripts (`$FLOW_HOME`)   | as installed with OpenROAD 26Q2 | synthesis scripts, ASAP7 platform |
+| OpenSTA (`sta`)                        | 3.1.0     | timing of the Liberty models (views check)   |
+| Yosys, with its built-in slang front end | 0.69    | synthesis                                    |
+| Verilator                              | 5.046     | testbench simulation                         |
+| Icarus Verilog                         | 13.0      | four-state reset and scan shift checks       |
+| KLayout (Python module)                | 0.30.8    | GDS merge                                    |
+| Python                                 | 3.11.7    | model, case generator, scripts               |
+
+`.ci/run` installs the Debian package `time` if it is missing.
 
 ## Layout of the repository
 
