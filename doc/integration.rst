@@ -30,13 +30,11 @@ the layout come from run route-5, which built the block from a clean checkout,
 and each names its run. Where route-5 has no figure of its own, the
 figure of run route-4 is given and named.
 
-The block is not signed off. Every design check of the sign-off command
-passed on the database of run route-5, but its verdict was a failure because
-the pending list still held two rows for a check that the run had closed. Run
-route-6 repeated route-5 with the list emptied, and missed hold at FF by
-0.4 ps on one scan input and had one corner-spacing marker on M2. The README
-gives the current sign-off state. The figures of this document will be
-replaced by those of the run that signs the block off.
+Release 1.0 is signed off by run route-7, a clean ``make signoff`` of commit
+8fa6cc6 that gave SIGNOFF PASS. Its final database is identical, byte for
+byte, to that of run route-5, so every figure of route-5 in this document is
+also a figure of release 1.0. The views of section 9 were written from the
+route-7 database (run record views-2).
 
 1.1 Outline
 -----------

@@ -32,6 +32,8 @@ route-5      3          make signoff, clean   +2.2      0.0       +7.5      0   
 eco-4        3          ECO test on route-4   +5.3      0.0       +11.5     -          0      9,649
 route-6      3          make signoff, clean   +4.6      0.0       -0.4      0          1      9,573
 eco-5        3          stage on route-6      +4.6      0.0       +9.9      -          0      9,573
+route-7      3          make signoff, release +2.2      0.0       +7.5      0          0      9,574
+views-2      3          views of route-7      -         -         -         -          -      -
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.

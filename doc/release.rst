@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. release.rst
+.. Release notes of cuitzeo_mnc
+.. ===========================================================================
+
+===========================
+Cuitzeo-MNC release notes
+===========================
+
+1. Release 1.0
+==============
+
+Release 1.0 of ``cuitzeo_mnc`` is commit ``8fa6cc6``, with the RTL of the
+freeze (commit 56f11f0). Run route-7 signed it off. In that run ``make
+signoff NUM_CORES=8 RECORD=1`` built the block from a clean checkout of the
+commit, from synthesis to GDS, and ran the whole sign-off command and the
+project's own scripts, without a hand step. The sign-off command gave
+SIGNOFF PASS and every own script passed. In the same checkout ``make
+views`` then wrote the hand-off views, ``make views-check`` read them back,
+and ``signoff run signoff/cuitzeo_mnc.toml --release`` passed with 28
+checks (run record views-2). The commits after 8fa6cc6 change documents,
+run records and pictures only, and hold the records of this run.
+
+The table below gives the main figures of run route-7.
+
+=========================================== ================================
+Figure                                      Run route-7
+=========================================== ================================
+setup, func, SS (846 ps)                    +2.2 ps
+setup, shift, SS                            +55.9 ps
+hold, both modes, FF                        +7.5 ps
+clock-pin slew at TT                        43.1 ps (60 ps allowed)
+static IR drop, VDD and VSS                 1.80%, 1.35% (2% allowed)
+power on the sign-off workload              51.67 mW
+cell area, utilization after routing        9,574 um², 61.4%
+die                                         132.516 x 198.720 um
+synthesized cells, registers                57,649, 8,445
+latency                                     454 valid cycles
+=========================================== ================================
+
+2. Hand-off views
+=================
+
+The views are built by ``make views`` in ``build/flow`` of the checkout and
+are not kept in the repository. The table below lists them.
+
+========================== ==================================================
+File                       Content
+========================== ==================================================
+6_final.gds                layout of the block
+cuitzeo_mnc.lef            abstract with outline, pins and obstructions
+cuitzeo_mnc_ss.lib         timing model at SS, 0.63 V, 100 C
+cuitzeo_mnc_tt.lib         timing model at TT, 0.70 V, 25 C
+cuitzeo_mnc_ff.lib         timing model at FF, 0.77 V, 0 C
+cuitzeo_mnc_*_early.lib    early companion of each model, for hold
+6_final.v                  final netlist, without fillers, taps and end caps
+6_final.spef               parasitics of the final database
+cuitzeo_mnc_func.sdc       constraints of func mode
+cuitzeo_mnc_shift.sdc      constraints of shift mode
+========================== ==================================================
+
+The ring register map is section 3 of the interface specification. The
+integration notes describe the block's place in the chip, its clocks,
+budgets, resets, power and scan, and how the models may be used.
+
+3. Known weaknesses
+===================
+
+The weaknesses below are known and accepted for this release.
+
+- A mutant that opens the history SRAM's clock gate on every valid cycle
+  survives the bench. It changes only when the macro is clocked, which is
+  power and not function, and a bench check of the gate would have to look
+  inside the design, which the sign-off bench does not allow.
+- The SRAM views are typical only. Every figure through a macro (paths into
+  and out of the SRAMs, their power and so the IR drop) is an estimate, with
+  10% of cell derate on the macros in the constraints.
+- The static IR drop is judged at an assumed bump field on the M9 straps
+  (block specification, section 11.3). A chip that feeds the block more
+  sparsely, or another way, must find the drop again, and the block's drop
+  adds to the chip's own.
+- The tree repair stage is not repeatable at a fixed thread count. Run
+  route-6, with the inputs of route-5, ended 0.4 ps short of hold and was
+  then repaired by the routed repair stage (run eco-5). A rebuild of this
+  release can therefore land a few ps away from the figures above.
+- The routed repair stage found nothing to repair in run route-7. Its hold
+  and sizing path has run on single routed databases (runs eco-4 and
+  eco-5), not inside a whole ``make signoff``.
+- Setup at SS has 2.2 ps of margin, inside the solver, and hold at the
+  stall input 12.9 ps at FF. Timing at the top from the models or flat can
+  read a few ps worse.

@@ -17,41 +17,34 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 
 ## Targets and results
 
-The table compares the specification's targets with the whole sign-off run
-of run route-5, in which `make signoff` built the block from a clean
-checkout of commit 8399a96 (RTL frozen at commit 56f11f0). Run records are
-in `runs/`, and open items stand in `signoff/pending`.
+Release 1.0 is commit 8fa6cc6, with the RTL frozen at commit 56f11f0. In
+run route-7, `make signoff NUM_CORES=8 RECORD=1` built it from a clean
+checkout of that commit, from synthesis to GDS, and ran the whole sign-off
+command and the project's own scripts: SIGNOFF PASS, and every own script
+passed. The table compares the specification's targets with that run. Run
+records are in `runs/`, and `signoff/pending` is empty.
 
 | Target                                    | Limit                  | Measured                             | Source          |
 |-------------------------------------------|------------------------|--------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | route-5 sign-off |
-| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | route-5 sign-off |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | route-5 sign-off |
-| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | clock_targets, route-5 |
-| Port registers against the mean arrival   | within 30 ps           | 8.0 ps at SS (met)                   | clock_targets, route-5 |
-| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | route-5 sign-off |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | route-5 sign-off |
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | route-7 sign-off |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | route-7 sign-off |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | route-7 sign-off |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | clock_targets, route-7 |
+| Port registers against the mean arrival   | within 30 ps           | 8.0 ps at SS (met)                   | clock_targets, route-7 |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | route-7 sign-off |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | route-7 sign-off |
 | Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
 | Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
 | 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | bench, stalls   |
 | Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
-| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | place-3, route-5 |
-| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | layout_targets, route-5 |
-| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-5 sign-off |
-| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | route-5 sign-off |
-| DRC, LVS, routing                         | no new class of error  | none (met)                           | route-5 sign-off |
-| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | route-5 sign-off |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF FAIL (see below)             | route-5, route-6 |
-
-The design is not signed off. In run route-5 every check of the sign-off
-command on the design passed, and so did every own script, but the verdict
-was SIGNOFF FAIL because the pending list still held the two rows of the
-clock-pin slew that the run had closed. Run route-6 repeated it at commit
-61ccc7c with the list emptied. Its tree repair stage is not repeatable on
-this machine, and it ended 0.4 ps short of hold at FF on one scan input,
-with one corner-spacing marker on M2 that only sign-off's rules check
-(run record route-6). The routed repair stage that adds hold buffers (run
-record eco-4) came after that commit.
+| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | route-7 sign-off |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | place-3, route-7 |
+| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | layout_targets, route-7 |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-7 sign-off |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | route-7 sign-off |
+| DRC, LVS, routing                         | no new class of error  | none (met)                           | route-7 sign-off |
+| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | route-7 sign-off |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | route-7 sign-off |
 
 The clock-pin slew of run route-4 is closed at its cause (run record
 route-5). The ring's register file sits by its consumers, 80 to 200 um
@@ -62,8 +55,10 @@ at most 50 um from its buffer, and far leaves are split into groups of
 129.4 to 38.6 um, and the worst clock-pin slew at TT from 77.5 to 43.1 ps.
 The repair stages see the `eq_*` and `fec_stall` inputs 10 ps early for
 hold, which widened hold at the stall input from 5.2 to 12.9 ps at FF. The
-figures that rest on the SRAMs' typical-only views (paths through the
-macros, their power) are estimates.
+routed repair stage now adds hold buffers and resizes cells and reroutes
+only what it touched (run records eco-4 and eco-5). The figures that rest on
+the SRAMs' typical-only views (paths through the macros, their power) are
+estimates.
 
 Known weaknesses:
 
@@ -74,14 +69,36 @@ Known weaknesses:
 - The tree repair stage gives different databases from the same inputs at
   the same thread count (runs route-5 and route-6), so a rerun can land a
   few ps either side of the limits.
-- The routed repair stage's hold and sizing paths have run on single
-  databases only (runs eco-4 and route-6's database), not in a full
-  `make signoff`.
+- The routed repair stage found nothing to repair in run route-7. Its hold
+  and sizing paths have run on single routed databases only (runs eco-4
+  and eco-5), not inside a whole `make signoff`.
 - IR drop is judged at an assumed bump field (spec 11.3), not at the chip's
   own bumps.
 
-`runs/signoff.csv` holds the figures that `make signoff RECORD=1` wrote
-(`signoff run --record`) in run route-5.
+`signoff/pending` is empty. `runs/signoff.csv` holds the figures that
+`make signoff RECORD=1` wrote (`signoff run --record`) in run route-7; the
+release run compared them and passed its record check.
+
+## Release 1.0 and hand-off views
+
+Release 1.0 is commit 8fa6cc6 (release notes in `doc/release.rst`). In the
+checkout of run route-7, `make views` wrote the views below beside the GDS,
+in `build/flow/`, `make views-check` read them back against the final DEF
+and flat timing (every figure within 0.1 ps at the SDC load), and `signoff
+run signoff/cuitzeo_mnc.toml --release` gave SIGNOFF PASS with nothing open
+(run record views-2). The views are built, not committed. The integration
+notes for the lane integrators are in `doc/integration.rst`, and the ring
+register map is section 3 of `doc/interface.rst`.
+
+| View                        | File in `build/flow/`                         |
+|-----------------------------|-----------------------------------------------|
+| Layout                      | `6_final.gds`                                 |
+| Abstract                    | `cuitzeo_mnc.lef`                             |
+| Timing models, late         | `cuitzeo_mnc_ss.lib`, `_tt.lib`, `_ff.lib`    |
+| Timing models, early (hold) | `cuitzeo_mnc_ss_early.lib`, `_tt_early.lib`, `_ff_early.lib` |
+| Final netlist               | `6_final.v`                                   |
+| Parasitics (one extraction corner) | `6_final.spef`                         |
+| Constraints                 | `cuitzeo_mnc_func.sdc`, `cuitzeo_mnc_shift.sdc` |
 
 ## Test command
 
@@ -92,14 +109,14 @@ mutant checks on the RTL, synthesizes the block, takes it through floorplan,
 scan flop swap, power grid and global placement, checks the placed database
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets) and runs `signoff run --early` on
-it. `.ci/run` calls it. A clean clone took 16 minutes on 8 threads.
+it. `.ci/run` calls it. A clean clone took 12 minutes on 8 threads.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
 SPEF: an abstract LEF, a Liberty model at SS, TT and FF with an early
 companion for hold analysis, and the SDC of each mode. `make views-check`
 reads the abstract back against the final DEF and times each model in a
-wrapper against flat timing of the block (run record views-1).
+wrapper against flat timing of the block (run records views-1, views-2).
 
 ## Required tools
 
