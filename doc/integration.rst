@@ -513,14 +513,19 @@ The models have the limits below, and the chip timing must allow for them.
 8.3 What was run
 ----------------
 
-The views of run route-5 were not built. The abstract, the three models and
-both SDC files of run route-4 were written by ``make views`` on the route-4
-database, before the models were written as section 8.1 describes. Run
-views-1 read them back with ``make views-check``, which compares the abstract
-with the final DEF and times each model alone in a wrapper against flat
-timing of the same database with sign-off's parasitics, one corner per
-session. It fails on any difference over 5 ps at the SDC load.
+The views of release 1.0 were written by ``make views`` in the checkout of
+run route-7 and read back there by ``make views-check`` (run record
+views-2), which compares the abstract with the final DEF and times each
+model alone in a wrapper against flat timing of the same database, one
+corner per session. It fails on any difference over 5 ps at the SDC load.
+The abstract matched the DEF exactly, and every model figure agreed with
+flat timing within 0.1 ps at the SDC load at SS, TT and FF. At 20 fF the
+output tables and flat timing part by up to 30.6 ps at ``scan_out``, which
+is reported and not judged. The area attribute of the route-7 models is
+15,221 um².
 
+Before that, run views-1 read back the views of run route-4, written before
+the models took their present form.
 The route-4 abstract matched the final DEF exactly in outline and pins, and
 carried the same supply straps. The route-4 models failed at every corner.
 They held no on-chip variation, which made the inputs 12 to 44 ps optimistic,
@@ -534,8 +539,7 @@ load, at every port group and corner (run record views-1).
 The written SDC files, the final netlist and the GDS were not read back. The
 sign-off of the block judges the database, its GDS and its netlists, and not
 the views. The project has run no chip-level timing, placement or power-grid
-analysis with the views. The read-back will be run again on the views of the
-run that signs the block off.
+analysis with the views.
 
 9. Hand-off files
 =================
