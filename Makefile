@@ -205,6 +205,10 @@ CI_DB          := $(FLOW_DIR)/3_1_global_place.odb
 
 # CI stops at global placement to stay near 20 minutes. Its own checks and
 # the early sign-off run read that database.
+#
+# Release 1.1 is then judged in its patched copy with the same checks. The
+# copy has no lock folder beside it, so lock is N/A there, and every other
+# check must pass.
 ci: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=func \
@@ -214,6 +218,8 @@ ci: $(CI_DB)
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) \
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_targets.log scripts/check_targets.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB)
+	$(MAKE) --no-print-directory eco-source
+	cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci_eco -j $(NUM_CORES)
 
 # Each check must fail on a database or SDC spoiled on purpose
 check-negative: place
@@ -233,13 +239,14 @@ OWN_DIR       := $(BUILD)/own_checks
 FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS   ?= $(REPORT_DIR)/scan_chains.txt
+RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
 
 own-checks:
 	mkdir -p $(OWN_DIR)
 	status=0; \
 	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_rtl || status=1; \
 	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_synth \
-	  --netlist $(FLOW_DIR)/1_synth.v || status=1; \
+	  --netlist $(RESET_NETLIST) || status=1; \
 	python3 scripts/signoff/scan_shift.py --work $(OWN_DIR)/scan_shift \
 	  --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
 	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/signoff/layout_targets.tcl || status=1; \
@@ -288,4 +295,249 @@ record-reports:
 	  grep -q '^CLOCK func' $(RECORD_DIR)/paths_$$corner.log || status=1; \
 	done; \
 	grep -h '^TREE\|^PATH\|^PORT\|^CLOCK' $(RECORD_DIR)/*.log | tee $(RECORD_DIR)/summary.txt; \
+	exit $$status
+
+# ============================================================================
+# Release 1.1 functional ECO
+# ============================================================================
+
+# The change stands as patches in eco/, applied in name order to a copy of
+# the repository. The copy's build folder is a link to a sibling folder, so
+# its own make targets and sign-off runs write there.
+ECO_DIR     ?= $(BUILD)/release_1_1
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG  := signoff/cuitzeo_mnc_eco.toml
+
+.PHONY: eco-source
+
+# The copy is assembled beside the old one and synchronized by content, so
+# that files whose content is unchanged keep their dates
+eco-source:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_DIR)/build $(ECO_SRC)
+	if [ -d .git ]; then git ls-files --cached --others --exclude-standard; else find . -path ./build -prune -o -type f -print; fi \
+	  | grep -v '^\./build/\|^build/' | rsync -a --files-from=- . $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; \
+	done
+	find $(ECO_SRC).new -name '*.orig' -delete
+	rsync -rlc --delete --exclude /build $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	ln -sfn ../build $(ECO_SRC)/build
+
+# ----------------------------------------------------------------------------
+# ECO stages
+# ----------------------------------------------------------------------------
+
+# The ECO stages run in the copy's build folder. Release 1.0 is built first
+# where its database is missing or its inputs changed.
+ECO_BUILD  := $(ECO_DIR)/build
+ECO_FLOW   := $(ECO_BUILD)/eco
+ECO_STAMPS := $(ECO_FLOW)/stamps
+ECO_LOGS   := $(ECO_FLOW)/logs
+ECO_RUN    := BUILD_DIR=$(ECO_FLOW) $(TIMED)
+ECO_LEFS   := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+              '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef'
+ECO_FUNCTION_SCRIPTS := flow/eco_function.tcl flow/eco_function_apply.tcl flow/eco_route.tcl \
+                        flow/eco_droute.tcl flow/tree_constraints.tcl $(STAGE_COMMON)
+
+.PHONY: eco-synth eco-build eco-signoff eco-own-checks eco-negative
+
+# Synthesis of the patched RTL with the flow's own settings
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SRC) synth NUM_CORES=$(NUM_CORES)
+
+$(ECO_STAMPS)/registers: eco-synth FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,flow/eco_registers.py design.json $(RTL_FILES) $(ECO_SRC)/design.json \
+	  $(addprefix $(ECO_SRC)/,$(RTL_FILES)),registers)
+
+$(ECO_FLOW)/eco_registers.txt: $(ECO_STAMPS)/registers
+	python3 flow/eco_registers.py --old . --new $(ECO_SRC) --work $(ECO_FLOW)/registers --out $@ \
+	  | tee $(ECO_FLOW)/eco_registers.log
+
+$(ECO_STAMPS)/cones: $(ECO_FLOW)/eco_registers.txt FORCE
+	$(call stamp,flow/eco_cones.py $(ECO_FLOW)/eco_registers.txt $(ECO_BUILD)/flow/1_synth.v,cones)
+
+$(ECO_FLOW)/eco_patch.tcl: $(ECO_STAMPS)/cones
+	python3 flow/eco_cones.py --netlist $(ECO_BUILD)/flow/1_synth.v --registers $(ECO_FLOW)/eco_registers.txt \
+	  --lef $(ECO_LEFS) --tcl $@ --summary $(ECO_FLOW)/eco_patch.json
+
+# The start database is release 1.0's final one, copied only when its
+# content differs
+$(ECO_STAMPS)/start: $(FLOW_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_STAMPS)
+	cmp -s $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_start.odb || cp $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_start.odb
+	cmp -s $(REPORT_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt || cp $(REPORT_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	$(call stamp,$(ECO_FLOW)/eco_start.odb $(ECO_FLOW)/scan_chains.txt,start)
+
+$(ECO_STAMPS)/function: $(ECO_STAMPS)/start $(ECO_FLOW)/eco_patch.tcl FORCE
+	$(call stamp,$(ECO_FLOW)/eco_patch.tcl $(ECO_STAMPS)/start $(ECO_FUNCTION_SCRIPTS),$(NUM_CORES))
+
+$(ECO_FLOW)/5_2_detail_route.odb: $(ECO_STAMPS)/function
+	mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_LOGS)/eco_function.time $(ECO_FLOW)/5_3_eco_retry.txt
+	ECO_PATCH=$(ECO_FLOW)/eco_patch.tcl $(ECO_RUN) $(ECO_LOGS)/eco_function.time \
+	  $(OPENROAD) -log $(ECO_LOGS)/eco_function.log flow/eco_function.tcl
+
+# Routed repair, fill and final stages of the flow, on the ECO's database
+define eco_stage
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(3) FORCE | $(ECO_FLOW)/$(4).odb
+	$$(call stamp,$(2) $(STAGE_COMMON) $(TREE_COMMON) $(ECO_COMMON) $(ECO_STAMPS)/$(3),$(NUM_CORES))
+
+$(ECO_FLOW)/$(1).odb: $(ECO_STAMPS)/$(1)
+	rm -f $(ECO_LOGS)/$(1).time
+	$(ECO_RUN) $(ECO_LOGS)/$(1).time $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(2)
+endef
+
+$(eval $(call eco_stage,5_3_eco,flow/eco.tcl,function,5_2_detail_route))
+$(eval $(call eco_stage,6_1_fill,flow/fill.tcl,5_3_eco,5_3_eco))
+$(eval $(call eco_stage,6_final,flow/final.tcl,6_1_fill,6_1_fill))
+
+$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb
+	@test -f $@
+
+$(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/6_final | $(ECO_FLOW)/6_final.def
+	rm -f $(ECO_LOGS)/6_gds.time
+	$(TIMED) $(ECO_LOGS)/6_gds.time $(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/6_final.def \
+	  --top cuitzeo_mnc --output $@ --allow-empty '$(GDS_EMPTY_OK)' > $(ECO_LOGS)/6_gds.log
+	tail -1 $(ECO_LOGS)/6_gds.log
+
+eco-build: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v
+
+# ----------------------------------------------------------------------------
+# ECO sign-off
+# ----------------------------------------------------------------------------
+
+# The configuration is judged in the patched copy, whose design.json, RTL
+# and test cases are those of release 1.1. RECORD=1 writes the copy's
+# runs/signoff.csv, whose ECO rows are then taken into the repository.
+eco-own-checks:
+	$(MAKE) --no-print-directory -C $(ECO_SRC) own-checks FINAL_DB=build/eco/6_final.odb \
+	  FINAL_NETLIST=build/eco/6_final.v RESET_NETLIST=build/eco/6_final.v \
+	  SCAN_CHAINS=build/eco/scan_chains.txt
+
+eco-signoff: eco-build
+	status=0; \
+	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --out build/signoff/cuitzeo_mnc_eco \
+	  $(if $(filter 1,$(RECORD)),--record)) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-patches eco-case-check
+
+# ----------------------------------------------------------------------------
+# Generated cases patch
+# ----------------------------------------------------------------------------
+
+# The cases patch is what the patched case generator changes in a scratch
+# copy that carries the patches before it. It is written in C collation and
+# without file dates, so that a second run gives the same bytes.
+ECO_CASES_PATCH := eco/03_cases.patch
+ECO_SCRATCH     := $(BUILD)/eco_patches
+
+eco-patches:
+	rm -rf $(ECO_SCRATCH)
+	mkdir -p $(ECO_SCRATCH)/a
+	if [ -d .git ]; then git ls-files --cached --others --exclude-standard; else find . -path ./build -prune -o -type f -print; fi \
+	  | grep -v '^\./build/\|^build/' | rsync -a --files-from=- . $(ECO_SCRATCH)/a/
+	export LC_ALL=C; for patch in $(ECO_PATCHES); do \
+	  [[ "$$patch" < "$(ECO_CASES_PATCH)" ]] || continue; \
+	  patch -s -p1 -d $(ECO_SCRATCH)/a < $$patch || exit 1; \
+	done
+	find $(ECO_SCRATCH)/a -name '*.orig' -delete
+	cp -a $(ECO_SCRATCH)/a $(ECO_SCRATCH)/b
+	rm -rf $(ECO_SCRATCH)/b/tests/cases
+	cd $(ECO_SCRATCH)/b && python3 -B model/mnc_cases.py --out tests/cases
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  runs = design["bench"]["plusargs"]; \
+	  runs += [] if sys.argv[2] in runs else [sys.argv[2]]; \
+	  open(sys.argv[1], "w").write(json.dumps(design, indent=2) + "\n")' \
+	  $(ECO_SCRATCH)/b/design.json +case=saturation
+	cd $(ECO_SCRATCH) && { LC_ALL=C diff -ruN a b > cases.diff; test $$? -eq 1; }
+	{ echo "Generated by make eco-patches. Do not edit."; \
+	  echo "The case generator of eco/02_model.patch rewrote tests/cases in a patched"; \
+	  echo "scratch copy, and the saturation run was added to the runs of design.json."; \
+	  echo; \
+	  sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$$/\1/' $(ECO_SCRATCH)/cases.diff; } > $(ECO_CASES_PATCH)
+	sha256sum $(ECO_CASES_PATCH)
+
+# ----------------------------------------------------------------------------
+# Saturation case on both lane releases
+# ----------------------------------------------------------------------------
+
+# The bench is built with Verilator alone on the copy, once with the lane of
+# release 1.0 from this tree and once with the copy's patched lane, and both
+# run the copy's saturation case. Release 1.0 must fail it, on soft bits that
+# read -16 where -15 is expected and on nothing else, and the patched lane
+# must pass it.
+ECO_CHECK_DIR := $(ECO_DIR)/build/eco_case_check
+ECO_CHECK_LOG := $(ECO_CHECK_DIR)/eco_case_check.log
+ECO_LANE      := rtl/mnc_lane.sv
+
+# eco_bench: name, lane source
+define eco_bench
+	cd $(ECO_SRC) && verilator --binary --timing --timescale 1ns/1ps -j $(NUM_CORES) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --top-module mnc_tb --Mdir $(abspath $(ECO_CHECK_DIR))/$(1) -o bench \
+	  sim/asap7_icg.v $(abspath $(ECO_CHECK_DIR))/fakeram_256x64.v sim/fakeram7_64x256.v \
+	  $$(python3 -c 'import json, sys; \
+	    print(" ".join(sys.argv[1] if name == "$(ECO_LANE)" else name for name in json.load(open("design.json"))["files"]))' $(2)) \
+	  tb/mnc_tb.sv > $(abspath $(ECO_CHECK_DIR))/$(1)_build.log 2>&1
+	cd $(ECO_SRC) && $(abspath $(ECO_CHECK_DIR))/$(1)/bench +case=saturation > $(abspath $(ECO_CHECK_DIR))/$(1).log 2>&1
+endef
+
+eco-case-check: eco-source
+	rm -rf $(ECO_CHECK_DIR)
+	mkdir -p $(ECO_CHECK_DIR)
+	! cmp -s $(ECO_LANE) $(ECO_SRC)/$(ECO_LANE)
+	python3 -B -c 'import sys; sys.path.insert(0, "scripts/signoff"); import sim_models; \
+	  sim_models.store_macro_model(sys.argv[1])' $(ECO_CHECK_DIR)
+	$(call eco_bench,release_1_0,$(abspath $(ECO_LANE)))
+	$(call eco_bench,release_1_1,$(ECO_LANE))
+	cd $(ECO_CHECK_DIR) && grep -H '^case \|^first word\|symbol \|mismatch\|^checked \|^stalled \|^FIGURE \|BENCH ' \
+	  release_1_0.log release_1_1.log | tee $(notdir $(ECO_CHECK_LOG))
+	grep -q '^BENCH FAIL' $(ECO_CHECK_DIR)/release_1_0.log
+	! grep -q 'BENCH PASS' $(ECO_CHECK_DIR)/release_1_0.log
+	grep -q 'word mismatch' $(ECO_CHECK_DIR)/release_1_0.log
+	awk '/^  symbol / { gsub(",", ""); lines++; \
+	       if (!(($$5 == $$10 || ($$5 == -16 && $$10 == -15)) && ($$7 == $$12 || ($$7 == -16 && $$12 == -15)))) bad++ } \
+	     END { exit !(lines > 0 && bad == 0) }' $(ECO_CHECK_DIR)/release_1_0.log
+	grep -q '^BENCH PASS' $(ECO_CHECK_DIR)/release_1_1.log
+	! grep -q 'BENCH FAIL' $(ECO_CHECK_DIR)/release_1_1.log
+	grep -q '^FIGURE latency_cycles 454$$' $(ECO_CHECK_DIR)/release_1_1.log
+
+# Both patch scripts must refuse a tree without a change and a register
+# that the netlist lacks
+eco-negative: eco-synth
+	mkdir -p $(ECO_FLOW)/negative
+	echo 'g_lane[0].u_lane.no_such_register' > $(ECO_FLOW)/negative/registers.txt
+	! python3 flow/eco_registers.py --old . --new . --work $(ECO_FLOW)/negative \
+	  --out $(ECO_FLOW)/negative/changed.txt
+	! python3 flow/eco_cones.py --netlist $(ECO_BUILD)/flow/1_synth.v \
+	  --registers $(ECO_FLOW)/negative/registers.txt --lef $(ECO_LEFS) \
+	  --tcl $(ECO_FLOW)/negative/patch.tcl --summary $(ECO_FLOW)/negative/patch.json
+	@echo "eco-negative: both scripts refused the spoiled inputs"
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.0 with its sign-off, the ECO with its own, the views of the ECO
+# database and their readback, and the release run of the ECO
+# configuration. Every step runs, and the target fails if any of them did.
+.PHONY: release-1.1 eco-views
+
+eco-views: eco-build
+	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+
+release-1.1:
+	status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) || status=1; \
+	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --release --out build/signoff/release) || status=1; \
 	exit $$status

@@ -364,8 +364,23 @@ as follows.
   side, rounded to nearest with ties away from zero.
 - The LSB term is negated when 16x >= T2, because the Gray LSB falls across
   threshold 3.
-- Each soft bit is the term saturated to -16 to 15. A positive soft bit means
-  a 1.
+- Each soft bit is the term saturated to the range of its release. A positive
+  soft bit means a 1.
+
+The saturation range of each release is given in the table below.
+
+=============== ================
+Release         Soft-bit range
+=============== ================
+1.0             -16 to 15
+1.1 and later   -15 to 15
+=============== ================
+
+From release 1.1 the range is symmetric, because the decoder takes each soft
+bit as a sign and a 4-bit magnitude, which has no code for -16. A term of -16
+or less then gives -15. The slopes, the offsets (which keep their range of -16
+to 15), the statistics and the count of changed decisions are the same in both
+releases.
 
 The lane selects the threshold, slope and offset of each soft bit in its
 subtract stage and carries the slope and offset with the data through the
