@@ -240,6 +240,7 @@ FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS   ?= $(REPORT_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
+RESET_FINAL   ?=
 
 own-checks:
 	mkdir -p $(OWN_DIR)
@@ -247,6 +248,8 @@ own-checks:
 	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_rtl || status=1; \
 	python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_synth \
 	  --netlist $(RESET_NETLIST) || status=1; \
+	$(if $(RESET_FINAL),python3 scripts/signoff/reset_x.py --work $(OWN_DIR)/reset_x --name reset_x_final \
+	  --netlist $(RESET_FINAL) --stitched || status=1;) \
 	python3 scripts/signoff/scan_shift.py --work $(OWN_DIR)/scan_shift \
 	  --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
 	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/signoff/layout_targets.tcl || status=1; \
@@ -317,7 +320,7 @@ eco-source:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new $(ECO_DIR)/build $(ECO_SRC)
 	if [ -d .git ]; then git ls-files --cached --others --exclude-standard; else find . -path ./build -prune -o -type f -print; fi \
-	  | grep -v '^\./build/\|^build/' | rsync -a --files-from=- . $(ECO_SRC).new/
+	  | grep -v '^\./build/\|^build/' | rsync -a --ignore-missing-args --files-from=- . $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; \
 	done
@@ -406,6 +409,12 @@ $(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/6_final | $(ECO_FLOW)/6_final.def
 
 eco-build: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v
 
+# New cells over the placed design, for the run record
+$(ECO_FLOW)/eco_cells.png: $(ECO_FLOW)/6_final.def flow/eco_image.py flow/png_palette.py
+	$(PYTHON_EXE) flow/eco_image.py --def $(ECO_FLOW)/6_final.def --lef $(ECO_LEFS) \
+	  --output $(ECO_FLOW)/reports/eco_cells_full.png
+	python3 flow/png_palette.py $(ECO_FLOW)/reports/eco_cells_full.png $@
+
 # ----------------------------------------------------------------------------
 # ECO sign-off
 # ----------------------------------------------------------------------------
@@ -413,14 +422,17 @@ eco-build: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v
 # The configuration is judged in the patched copy, whose design.json, RTL
 # and test cases are those of release 1.1. RECORD=1 writes the copy's
 # runs/signoff.csv, whose ECO rows are then taken into the repository.
+ECO_SIGNOFF_OUT ?= build/signoff/cuitzeo_mnc_eco
+
 eco-own-checks:
-	$(MAKE) --no-print-directory -C $(ECO_SRC) own-checks FINAL_DB=build/eco/6_final.odb \
-	  FINAL_NETLIST=build/eco/6_final.v RESET_NETLIST=build/eco/6_final.v \
+	CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) own-checks FINAL_DB=build/eco/6_final.odb \
+	  FINAL_NETLIST=build/eco/6_final.v RESET_FINAL=build/eco/6_final.v \
 	  SCAN_CHAINS=build/eco/scan_chains.txt
 
 eco-signoff: eco-build
 	status=0; \
-	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --out build/signoff/cuitzeo_mnc_eco \
+	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) \
 	  $(if $(filter 1,$(RECORD)),--record)) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
@@ -441,7 +453,7 @@ eco-patches:
 	rm -rf $(ECO_SCRATCH)
 	mkdir -p $(ECO_SCRATCH)/a
 	if [ -d .git ]; then git ls-files --cached --others --exclude-standard; else find . -path ./build -prune -o -type f -print; fi \
-	  | grep -v '^\./build/\|^build/' | rsync -a --files-from=- . $(ECO_SCRATCH)/a/
+	  | grep -v '^\./build/\|^build/' | rsync -a --ignore-missing-args --files-from=- . $(ECO_SCRATCH)/a/
 	export LC_ALL=C; for patch in $(ECO_PATCHES); do \
 	  [[ "$$patch" < "$(ECO_CASES_PATCH)" ]] || continue; \
 	  patch -s -p1 -d $(ECO_SCRATCH)/a < $$patch || exit 1; \
@@ -537,6 +549,7 @@ release-1.1:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory $(ECO_FLOW)/eco_cells.png || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) || status=1; \
 	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --release --out build/signoff/release) || status=1; \

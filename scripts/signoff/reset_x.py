@@ -27,6 +27,8 @@ parser.add_argument("--work", default="build/own_checks/reset_x")
 parser.add_argument("--ring-cycles", type=int, default=300)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--stitched", action="store_true",
+                    help="the netlist has its scan chains, so scan_out is counted but not judged")
 parser.add_argument("--replace", action="append", default=[],
                     help="ORIGINAL=COPY, to run the check on a spoiled source")
 arguments = parser.parse_args()
@@ -92,7 +94,12 @@ def run():
         figures += f"; first {first.group(1)}"
     if notes:
         figures += "; build copies: " + ", ".join(notes)
-    return (sum(unknown.values()) == 0), figures
+    # Once the chains are stitched, scan_out shows the last register of each
+    # chain in func mode, and most of those registers have no reset
+    judged = [name for name in OUTPUTS if not (arguments.stitched and name == "scan_out")]
+    if arguments.stitched:
+        figures += "; scan_out not judged, since it follows the stitched chains"
+    return (sum(unknown[name] for name in judged) == 0), figures
 
 
 try:
