@@ -548,6 +548,7 @@ eco-views: eco-build
 release-1.1:
 	status=0; \
 	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory eco-case-check || status=1; \
 	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
 	$(MAKE) --no-print-directory $(ECO_FLOW)/eco_cells.png || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \

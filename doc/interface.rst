@@ -38,7 +38,8 @@ South  scan_out            16    out           scan chain outputs
 ====== =================== ===== === ========= ===================================================
 
 Within a symbol's 10 bits of ``fec_soft``, bits 10i+9:10i+5 hold the MSB soft
-bit and bits 10i+4:10i the LSB soft bit, each a signed 5-bit value.
+bit and bits 10i+4:10i the LSB soft bit, each a signed 5-bit value. Release
+1.0 gives -16 to 15, and release 1.1 and later give -15 to 15.
 
 2. Stream transfer rule
 =======================
