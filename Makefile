@@ -345,7 +345,7 @@ ECO_LEFS   := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef'
 ECO_FUNCTION_SCRIPTS := flow/eco_function.tcl flow/eco_function_apply.tcl flow/eco_route.tcl \
                         flow/eco_droute.tcl flow/tree_constraints.tcl $(STAGE_COMMON)
 
-.PHONY: eco-synth eco-build eco-signoff eco-own-checks eco-negative
+.PHONY: eco-synth eco-build eco-signoff eco-own-checks eco-negative eco-paths
 
 # Synthesis of the patched RTL with the flow's own settings
 eco-synth: eco-source
@@ -429,6 +429,25 @@ eco-own-checks:
 	  $(MAKE) --no-print-directory -C $(ECO_SRC) own-checks FINAL_DB=build/eco/6_final.odb \
 	  FINAL_NETLIST=build/eco/6_final.v RESET_FINAL=build/eco/6_final.v \
 	  SCAN_CHAINS=build/eco/scan_chains.txt
+
+# Worst setup and hold paths into the changed registers, before the ECO on
+# release 1.0's sign-off parasitics and after it on the ECO's own
+eco-paths:
+	status=0; \
+	for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  for side in before after; do \
+	    if [ $$side = before ]; then db=$(ECO_FLOW)/eco_start.odb; spef=$(PARASITICS_DIR)/$$upper.spef; \
+	    else db=$(ECO_FLOW)/6_final.odb; spef=$(ECO_SRC)/$(ECO_SIGNOFF_OUT)/parasitics/$$upper.spef; fi; \
+	    PATHS_DB=$$db PATHS_SPEF=$$spef PATHS_CORNER=$$corner PATHS_LABEL=$$side \
+	      PATHS_REGISTERS=$(ECO_FLOW)/eco_registers.txt \
+	      $(OPENROAD) -log $(ECO_FLOW)/reports/eco_paths_$${side}_$$corner.log scripts/report_eco_paths.tcl \
+	      > /dev/null || status=1; \
+	  done; \
+	done; \
+	grep -h '^ECOPATH' $(ECO_FLOW)/reports/eco_paths_*.log | tee $(ECO_FLOW)/reports/eco_paths.txt; \
+	test $$(grep -c '^ECOPATH' $(ECO_FLOW)/reports/eco_paths.txt) -eq 24 || status=1; \
+	exit $$status
 
 eco-signoff: eco-build
 	status=0; \
@@ -550,6 +569,7 @@ release-1.1:
 	$(MAKE) --no-print-directory signoff || status=1; \
 	$(MAKE) --no-print-directory eco-case-check || status=1; \
 	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory $(ECO_FLOW)/eco_cells.png || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
 	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) || status=1; \
