@@ -559,10 +559,16 @@ eco-negative: eco-synth
 # Release 1.0 with its sign-off, the ECO with its own, the views of the ECO
 # database and their readback, and the release run of the ECO
 # configuration. Every step runs, and the target fails if any of them did.
-.PHONY: release-1.1 eco-views
+.PHONY: release-1.1 eco-views eco-views-check
 
+# The corners' models are written side by side, one thread each, and read
+# back against sign-off's parasitics of the ECO
 eco-views: eco-build
-	$(MAKE) --no-print-directory views VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+	$(MAKE) --no-print-directory -j3 views NUM_CORES=1 VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) \
+	  VIEWS_PARASITICS=$(ECO_SRC)/$(ECO_SIGNOFF_OUT)/parasitics
 
 release-1.1:
 	status=0; \
@@ -572,6 +578,6 @@ release-1.1:
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory $(ECO_FLOW)/eco_cells.png || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
 	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --release --out build/signoff/release) || status=1; \
 	exit $$status

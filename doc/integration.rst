@@ -34,7 +34,9 @@ Release 1.0 is signed off by run route-7, a clean ``make signoff`` of commit
 8fa6cc6 that gave SIGNOFF PASS. Its final database is identical, byte for
 byte, to that of run route-5, so every figure of route-5 in this document is
 also a figure of release 1.0. The views of section 9 were written from the
-route-7 database (run record views-2).
+route-7 database by the present scripts (run record views-3). Those handed
+off with release 1.0 are described in run record views-2, and section 8.3
+gives how they differ.
 
 1.1 Outline
 -----------
@@ -117,35 +119,78 @@ The clock pins were driven the same way, so the driver of ``clk`` and
 
 Each clock has its own tree inside the block, built from the clock pin. The
 port budgets of section 3 count from the mean arrival of the clock at the
-registers of the block, not from the clock pin. The table below gives that
-arrival after the pin in func mode, from the path report of run route-5 on the
-final database with sign-off's parasitics. Each register's arrival is taken
-midway between its early and late value, and the SRAM clock pins are left out.
-The port registers are those that a port reaches or that drive one. The mean
-arrivals agree with sign-off's own clock arrival figures of the run.
+registers of the block, not from the clock pin, and the chip clock tree is
+balanced against that mean. The mean is taken over every register of the
+clock in func mode, with each register's arrival midway between its early and
+late value and the SRAM clock pins left out. The written SDC picks its
+reference register nearest this mean (section 3.1), and the mean equals the
+clock arrival figure of the sign-off of run route-7.
 
-======= ========= ====== ============= =========== ============== =======================
-Run     Clock     Corner Mean arrival  Registers   Port registers Port register arrival
-======= ========= ====== ============= =========== ============== =======================
-route-5 clk       SS     369.3 ps      7,828       224            357.3 to 392.7 ps
-route-5 clk       FF     215.5 ps      7,828       224            205.6 to 224.5 ps
-route-5 ring_clk  SS     243.5 ps      617         547            227.7 to 301.1 ps
-route-5 ring_clk  FF     149.2 ps      617         547            139.2 to 187.6 ps
-======= ========= ====== ============= =========== ============== =======================
+The port registers of a clock are those that one of its clocked ports reaches
+or that drive one, in func mode. The reset pins are not clocked ports, since
+their bound into the synchronizers counts from the pin without clock latency.
+The table below gives each group of port registers, with the offset of its
+earliest and latest register from the mean, from the path report of run
+views-3. That run read the final database of release 1.0 (run route-7, the
+same database as run route-5) with sign-off's parasitics, one corner per
+session.
 
-The specification balances the west input and east output registers to within
-30 ps of their mean arrival. In run route-5 they lay within 8.0 ps of it at
-SS, 5.5 ps at TT and 5.1 ps at FF, by the project's clock-target check.
+============ ======== ============================= ========== ================ ================ ================
+Group        Clock    Ports                         Registers  Offset SS        Offset TT        Offset FF
+============ ======== ============================= ========== ================ ================ ================
+west inputs  clk      ``eq_*``                      98         -5.4 to +2.8 ps  -4.3 to +2.0 ps  -3.5 to +1.7 ps
+stall        clk      ``fec_stall``                 4          -12.0 to +23.4   -10.3 to +14.6   -9.9 to +9.0
+east outputs clk      ``fec_*``                     122        -9.1 to +3.5     -6.1 to +3.6     -4.9 to +4.0
+scan inputs  clk      ``scan_in[0]`` to ``[14]``    15         -19.5 to +25.0   -13.7 to +19.9   -10.5 to +16.6
+scan outputs clk      ``scan_out[0]`` to ``[14]``   15         -19.1 to +7.8    -13.6 to +8.0    -10.6 to +7.1
+ring inputs  ring_clk ``ring_in_*``                 538        -15.7 to +57.6   -11.7 to +45.3   -10.0 to +38.4
+ring outputs ring_clk ``ring_out_*``                9          +39.7 to +57.6   +31.7 to +45.3   +27.1 to +38.4
+scan input   ring_clk ``scan_in[15]``               1          +19.2            +13.5            +10.1
+scan output  ring_clk ``scan_out[15]``              1          +57.6            +45.3            +38.4
+============ ======== ============================= ========== ================ ================ ================
+
+The groups overlap, because the ring output registers and both ring scan
+registers also capture from ``ring_in_*``. The table below gives each clock's
+mean arrival after its pin, its port registers taken together and the one
+furthest from the mean, from the same run.
+
+======== ====== ============ ========== ============== ==================== =========== ====================================
+Clock    Corner Mean arrival Registers  Port registers Port arrival         Largest     At
+======== ====== ============ ========== ============== ==================== =========== ====================================
+clk      SS     369.3 ps     7,828      254            349.8 to 394.3 ps    +25.0 ps    ``u_core_reset.stage1`` (scan input)
+clk      TT     270.4 ps     7,828      254            256.7 to 290.3 ps    +19.9 ps    ``u_core_reset.stage1``
+clk      FF     215.5 ps     7,828      254            205.0 to 232.1 ps    +16.6 ps    ``u_core_reset.stage1``
+ring_clk SS     243.5 ps     617        538            227.7 to 301.1 ps    +57.6 ps    ``u_ring.ring_out_data[4]``
+ring_clk TT     183.1 ps     617        538            171.4 to 228.4 ps    +45.3 ps    ``u_ring.ring_out_data[4]``
+ring_clk FF     149.2 ps     617        538            139.2 to 187.6 ps    +38.4 ps    ``u_ring.ring_out_data[4]``
+======== ====== ============ ========== ============== ==================== =========== ====================================
+
+The specification balances the input and output port registers of ``clk``
+to within 30 ps of the mean arrival. All 254 lie within 25.0 ps of it at SS,
+which is also the port skew that the sign-off of run route-7 found over its
+254 ``clk`` port registers, and the west input and east output registers
+alone lie within 9.1 ps. The path report writes every port register with its
+arrival and offset to ``port_registers_func_<corner>.txt`` in the reports
+folder of the build. Earlier
+editions of these notes gave 224 ``clk`` port registers, which left out the
+scan ports, and 547 ``ring_clk`` port registers, which counted the ring
+output registers twice. They also quoted 8.0 ps at SS from the project's
+clock-target check, which measures the late arrivals of the 220 west input
+and east output registers from their own mean (393.7 ps) and so says how
+evenly those registers are clocked, not where they lie against the mean
+that the chip balances to.
 
 The chip clock tree must bring each edge to the registers of the block at the
 same time as to the port registers of the equalizer and the decoder. Because
 the tree inside the block adds its insertion delay after the pin, the chip
 tree must reach each clock pin earlier than those neighbouring registers by
-the mean arrival above, at every corner. The Liberty models carry the insertion delay
-as minimum and maximum clock tree path arcs on ``clk`` and ``ring_clk``, so a
-chip clock tree built on the models can balance against them. What remains of
-the difference between the two arrivals is chip skew, and it is taken from the
-margins of section 3.2.
+the mean arrival above, at every corner. The Liberty models also carry the
+model writer's minimum and maximum clock tree path arcs on ``clk`` and
+``ring_clk`` (220.1 and 383.4 ps for a rising ``clk`` at SS), which are not
+the mean. A chip tree built on the models must therefore be given the mean
+arrival of the table as the insertion delay of each pin. What remains of the
+difference between the two arrivals is chip skew, together with the offsets
+above, and it is taken from the margins of section 3.2.
 
 The clock-pin slew of every register is within 60 ps at TT (43.1 ps at worst
 in run route-5). The SRAM clock pins are held to their Liberty limit instead.
@@ -211,6 +256,16 @@ route-5 fec outputs    99.6 ps      97.9 ps     190.8 ps     45.5 ps
 route-5 ring inputs    3,955.3 ps   94.2 ps     4,252.9 ps   46.0 ps
 route-5 ring outputs   4,454.7 ps   144.9 ps    4,571.9 ps   76.6 ps
 ======= ============== ============ =========== ============ ===========
+
+The output margins hold at the SDC's load of 10 fF. A larger load slows the
+outputs as the output tables of the models give (section 8). At SS the latest
+clock to output of the soft-bit outputs is 67.2 ps later at 20 fF and
+201.8 ps later at 40 fF than at 10 fF, with an output transition of up to
+631 ps at 40 fF (run views-3). The setup margin of 99.6 ps at the soft-bit
+outputs is therefore used up at about 25 fF at SS, so the load on each
+soft-bit output, wire included, must stay below that unless the decoder's own
+budget allows for the extra delay. At FF, 40 fF costs 83.6 ps of the
+190.8 ps margin.
 
 The repair stages of the flow see ``eq_*`` and ``fec_stall`` arrive 10 ps
 early for hold. This margin belongs to the flow alone and is not in the
@@ -467,23 +522,33 @@ times of SS. The SDC's driving cell is left out on every input while the
 models are written, so that no driver delay on the clock pin enters the arcs.
 The driver of each pin in the chip is then part of the chip timing.
 
-The model writer sets the derates of the SDC aside. The delays of the
-database are therefore written to SDF, derated there by the early and late
-derates of the SDC for each side and cell type, and read back before the model
-is written, so every arc carries the on-chip variation that sign-off uses.
-Every data input has setup and hold values against its clock, which are
-single values and do not follow the slew at the pin. Every output has
-clock-to-output tables over the load at the pin. They hold the annotated
-arrival exactly at the SDC load of 10 fF, wire included, and for any other
-load the driver's share is derated. The early companion keeps the setup and
-hold values of the model and takes its output tables from a model written
-from early delays on both sides, so hold at the receiving registers sees the
-earliest clock to output. ``clk`` and ``ring_clk`` carry minimum and maximum
-clock tree path arcs, and the reset pins carry setup arcs only. ``scan_en``
-and ``test_mode`` carry none. VDD and VSS are supply pins (``pg_pin``) with
-the voltage map of the cell library. In the models of run route-4 the load
-index of the output tables spanned 0.72 to 46.08 fF or 1.44 to 92.16 fF,
-depending on the output.
+Every output has clock-to-output and output transition tables over the load
+outside the block, from 1.25 to 80 fF. Each point is flat timing of the block
+at that load on the output, with the derates of the SDC on cells and wires,
+so the tables hold the output driver, the wire to the pin and the load that
+the wire's resistance puts behind the driver. The output pins carry no
+capacitance of their own, because the block's wire and pin loads are already
+in the tables, so the table index is the load outside the block.
+
+The model writer sets the derates of the SDC aside, so the constraints are
+written from derated delays instead. The delays of the database are written
+to SDF, derated there by the early and late derates of the SDC for each side
+and cell type, and read back before the model is written, so every setup and
+hold value carries the on-chip variation that sign-off uses. Every data input
+has setup and hold constraints against its clock as tables over the
+transition at the pin, from 5 to 320 ps. Each point comes from a model
+written at that transition on every data input, with the delays annotated at
+the same transition.
+
+The early companion keeps the setup and hold constraints of the model and has
+the earliest clock to output and output transition at each load, so hold at
+the receiving registers sees the earliest arrival. ``clk`` and ``ring_clk``
+carry minimum and maximum clock tree path arcs (section 2.2). The reset pins
+carry no arc, because they are asynchronous and their bound into the
+synchronizers counts from the pin without clock latency, which a model arc
+against the clock cannot hold. ``scan_en`` and ``test_mode`` carry none
+either. VDD and VSS are supply pins (``pg_pin``) with the voltage map of the
+cell library.
 
 8.2 Limits
 ----------
@@ -495,34 +560,57 @@ The models have the limits below, and the chip timing must allow for them.
 - The SRAM views are typical only. The same view serves every corner, with
   twice the cell derate (10%) in the constraints of the block, so every figure
   that runs through a macro is an estimate, and so is the macros' power.
-- Away from the SDC load the output tables follow the lumped table of the
-  driving cell. On the route-4 database at 20 fF, the clock to output of the
-  models was up to 27 ps later than flat timing at ``scan_out`` and up to
-  12 ps later at ``fec_*`` (SS), in the late and the early model alike. That
-  is pessimistic for setup and optimistic for hold at the receiving registers,
-  so hold at the decoder with a load above 10 fF needs that margin.
+- The arcs assume an ideal edge at ``clk`` and ``ring_clk``. A slower clock
+  edge at the pin delays the whole tree of the block, which the models do not
+  follow. In flat timing at SS, a 20 ps transition at ``clk`` made
+  ``fec_soft[82]`` 4.4 ps later and moved the latest setup arrival at
+  ``fec_stall`` 5.8 ps later, and a 60 ps transition 11.0 and 14.4 ps (run
+  views-3).
+- The readback judges loads from 5 to 40 fF and input transitions up to
+  60 ps. The tables reach from 1.25 to 80 fF and from 5 to 320 ps, and
+  between their points they are interpolated linearly.
 - They hold no power data. Their area attribute (15,161 um² in run route-4) is
   not the outline, which is given by the abstract.
 - They rest on the flow's extraction. The extraction rules of the kit hold one
-  corner, so one SPEF serves every timing corner, and in run route-4 the
-  sign-off parasitics of SS, TT and FF had the same content as the flow's
-  SPEF.
+  corner, so one SPEF serves every timing corner, and in runs route-4 and
+  route-7 the sign-off parasitics of SS, TT and FF had the same content as
+  the flow's SPEF, apart from the date in the header.
 - OpenSTA's ``report_lib_cell`` crashes on the clock tree path arcs, which
   have no related pin. Timing reads them normally.
 
 8.3 What was run
 ----------------
 
-The views of release 1.0 were written by ``make views`` in the checkout of
-run route-7 and read back there by ``make views-check`` (run record
-views-2), which compares the abstract with the final DEF and times each
-model alone in a wrapper against flat timing of the same database, one
-corner per session. It fails on any difference over 5 ps at the SDC load.
-The abstract matched the DEF exactly, and every model figure agreed with
-flat timing within 0.1 ps at the SDC load at SS, TT and FF. At 20 fF the
-output tables and flat timing part by up to 30.6 ps at ``scan_out``, which
-is reported and not judged. The area attribute of the route-7 models is
-15,221 um².
+The models of these notes were written by ``make views`` from a copy of the
+final database of release 1.0 (run route-7) and read back by ``make
+views-check`` with sign-off's parasitics (run record views-3). The check
+compares the abstract with the final DEF and times each model alone in a
+wrapper against flat timing of the same database, one corner per session.
+It judges clock to output and output transition at 5, 7, 10, 14, 20, 28 and
+40 fF, setup and hold with an ideal edge and at input transitions of 15 and
+60 ps, and the capacitance of every input pin, at SS, TT and FF, late and
+early. It fails on any difference over 3 ps, or 0.05 fF for a capacitance.
+The abstract matched the DEF exactly. Every timing figure agreed with flat
+timing within 0.9 ps, every output transition within 1.6 ps and every pin
+capacitance within 0.001 fF. The check also spoils a model four ways (a port
+renamed, the setup of ``fec_stall`` moved by 100 ps, the output tables made
+those of the SDC load at every load, and the constraints made those of
+5 ps at every transition), and each spoiled model failed it. The area
+attribute of the models is 15,221 um².
+
+The models handed off with release 1.0 (run record views-2) were read back by
+the same check in run views-3 and failed it away from the SDC load and the
+ideal input edge. Their output tables followed the driving cell's own table
+at its pin, without the wire to the output pin. At 40 fF their clock to
+output at ``scan_out`` was 34.5 ps earlier than flat timing at SS and
+48.1 ps earlier at FF, which is optimistic for setup at the receiving
+registers, and their earliest clock to output was early by about as much.
+Below 10 fF both were late instead, and their output transitions were up to
+266 ps short. Their setup and hold values were single values, up to
+21.6 ps optimistic at a 60 ps input transition, and their reset arcs did not
+hold the bound of the resets. The figures at 20 fF in run record views-2 are
+not flat timing, because that check set the load after the parasitics were
+read, which the timer does not carry into a net with wire resistance.
 
 Before that, run views-1 read back the views of run route-4, written before
 the models took their present form.
@@ -532,7 +620,7 @@ They held no on-chip variation, which made the inputs 12 to 44 ps optimistic,
 they counted the output load twice, which made clock to output 17 to 53 ps
 late, and hold at the receiving registers read the late tables, 40 to 112 ps
 after the earliest arrival. Their supplies were signal inputs. Models
-rewritten from the route-4 database with the present scripts, early
+rewritten from the route-4 database with the scripts of that run, early
 companions included, agreed with flat timing to within 0.1 ps at the SDC
 load, at every port group and corner (run record views-1).
 
@@ -545,7 +633,10 @@ analysis with the views.
 =================
 
 ``make views`` builds the final database if needed and writes the views beside
-it, in ``build/flow`` of the checkout. The ring register map is not a file of
+it, in ``build/flow`` of the checkout. For a final database kept elsewhere,
+such as that of an ECO, ``make views views-check VIEW_DIR=<folder>
+VIEW_STAMP=<file>`` writes and reads back the views beside it and builds
+nothing of the flow. The ring register map is not a file of
 the flow. It is section 3 of the interface specification. The table below
 lists the hand-off files.
 

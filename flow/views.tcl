@@ -75,44 +75,96 @@ if {$view eq "liberty"} {
     rename $command {}
     rename project_$command $command
   }
-
-  # Derated delays are annotated from SDF in place of the derates, so that
-  # every arc of the model holds the same late and early delays as sign-off
-  set nominal_sdf $::build_dir/${design}_${corner}_nominal.sdf
-  set derated_sdf $::build_dir/${design}_${corner}_derated.sdf
-  write_sdf -digits 4 -no_timestamp $nominal_sdf
-  set derate_options {}
-  foreach derate $derates {
-    lappend derate_options --derate $derate
-  }
-  puts [exec python3 flow/sdf_derate.py $nominal_sdf $derated_sdf {*}$derate_options]
-  read_sdf $derated_sdf
-  unset_timing_derate
-  report_annotated_delay
-
-  write_timing_model -library_name ${design}_$corner -cell_name $design \
-    $::build_dir/${design}_$corner.lib
-
-  # Each output table is the arrival at the SDC load, wire included, plus the
-  # driver's library delay for the whole external load once more. The tables
-  # are shifted back by that delay, so that they hold the arrival exactly at
-  # the SDC load, and the driver's part for other loads, which no annotation
-  # reaches, is derated.
   if {[llength [lsort -unique $output_loads]] != 1} {
     error "views: the model needs one output load in the SDC, found '$output_loads'"
   }
   set output_load [lindex $output_loads 0]
-  foreach side {early late} {
-    set cell_derate($side) 1.0
-  }
-  foreach derate $derates {
-    lassign [split $derate ,] side kind factor cell_type
-    if {$kind eq "cell" && $cell_type eq ""} {
-      set cell_derate($side) $factor
+
+  # The reset pins are asynchronous, and the SDC bounds each one into its
+  # synchronizers from the pin without clock latency. The model writer would
+  # turn that bound into a setup arc against the period and latency of the
+  # capturing clock, which holds neither, so the model carries no arc for
+  # the resets.
+  set_false_path -from [get_ports {rst_n ring_rst_n}]
+
+  # The output tables are flat timing at each load of the axis, late and
+  # early, with the derates of the SDC on cells and wires. A load set after
+  # the SPEF is read does not reach the reduced parasitics of the net, so the
+  # SPEF is read again at every load.
+  set load_axis {1.25 2.5 5 10 20 40 80}
+  set load_sweep $::build_dir/${design}_${corner}_loads.tsv
+  set stream [open $load_sweep w]
+  puts $stream [join {load port transition side arrival slew} \t]
+  foreach load $load_axis {
+    set_load $load [all_outputs]
+    read_spef -corner $corner $::build_dir/6_final.spef
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port [all_outputs] {
+      set name [get_full_name $port]
+      set vertex [lindex [[sta::find_pin $name] vertices] 0]
+      foreach transition {rise fall} {
+        foreach side {min max} {
+          set arrival ""
+          set paths [$vertex path_iterator $transition $side]
+          while {[$paths has_next]} {
+            set time [sta::time_sta_ui [[$paths next] arrival]]
+            if {$arrival eq "" || ($side eq "max" ? $time > $arrival : $time < $arrival)} {
+              set arrival $time
+            }
+          }
+          $paths finish
+          if {$arrival eq ""} {
+            error "views: no $side $transition arrival at $name"
+          }
+          puts $stream [join [list $load $name $transition $side $arrival \
+            [get_property $port slew_${side}_$transition]] \t]
+        }
+      }
     }
   }
-  puts [exec python3 flow/model_derate.py $::build_dir/${design}_$corner.lib \
-    --load $output_load --factor $cell_derate(late)]
+  close $stream
+  set_load $output_load [all_outputs]
+  read_spef -corner $corner $::build_dir/6_final.spef
+
+  # The data inputs take each transition of the axis in turn, and the delays
+  # of the whole block are written to SDF at each one. The clock pins keep an
+  # ideal edge.
+  set transition_axis {5 10 20 40 80 160 320}
+  set data_inputs [all_inputs -no_clocks]
+  foreach transition $transition_axis {
+    set_input_transition $transition $data_inputs
+    write_sdf -digits 4 -no_timestamp $::build_dir/${design}_${corner}_${transition}ps_nominal.sdf
+  }
+
+  # Derated delays are annotated from SDF in place of the derates, because
+  # write_timing_model sets the derates aside and would write a model
+  # without on-chip variation. The SDF holds early delays as minimum and
+  # late ones as maximum, so every setup and hold value sees both sides.
+  unset_timing_derate
+  set derate_options {}
+  foreach derate $derates {
+    lappend derate_options --derate $derate
+  }
+  set models {}
+  foreach transition $transition_axis {
+    set nominal_sdf $::build_dir/${design}_${corner}_${transition}ps_nominal.sdf
+    set derated_sdf $::build_dir/${design}_${corner}_${transition}ps_derated.sdf
+    set model $::build_dir/${design}_${corner}_${transition}ps.lib.part
+    puts [exec python3 flow/sdf_derate.py $nominal_sdf $derated_sdf {*}$derate_options]
+    read_sdf $derated_sdf
+    set_input_transition $transition $data_inputs
+    report_annotated_delay
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model
+    lappend models --model $transition=$model
+    file delete $nominal_sdf $derated_sdf
+  }
+
+  # Constraint tables over the input transition, output tables over the
+  # load, and the early companion with the earliest clock to output
+  set early_library $::build_dir/${design}_${corner}_early.lib
+  puts [exec python3 flow/model_tables.py {*}$models --loads $load_sweep \
+    --late $::build_dir/${design}_$corner.lib --early $early_library --early-name ${design}_${corner}_early]
 
   # Supply pins
   set supply_options {}
@@ -121,20 +173,12 @@ if {$view eq "liberty"} {
       lappend supply_options --[string tolower [$bterm getSigType]] [$bterm getName]
     }
   }
-  puts [exec python3 flow/model_supplies.py $::build_dir/${design}_$corner.lib {*}$supply_options]
-
-  # A model arc holds one delay, the late one. The early companion is written
-  # from early delays on both sides and lends only its output tables, so
-  # that hold at the receiving registers sees the earliest clock to output.
-  set early_sdf $::build_dir/${design}_${corner}_early.sdf
-  set early_raw $::build_dir/${design}_${corner}_early_raw.lib
-  puts [exec python3 flow/sdf_derate.py $nominal_sdf $early_sdf --early {*}$derate_options]
-  read_sdf $early_sdf
-  write_timing_model -library_name ${design}_${corner}_early -cell_name $design $early_raw
-  puts [exec python3 flow/model_derate.py $early_raw --load $output_load --factor $cell_derate(early)]
-  puts [exec python3 flow/model_early.py $::build_dir/${design}_$corner.lib $early_raw \
-    $::build_dir/${design}_${corner}_early.lib --library-name ${design}_${corner}_early]
-  file delete $nominal_sdf $derated_sdf $early_sdf $early_raw
+  foreach library [list $::build_dir/${design}_$corner.lib $early_library] {
+    puts [exec python3 flow/model_supplies.py $library {*}$supply_options]
+  }
+  foreach {option model} $models {
+    file delete [lindex [split $model =] 1]
+  }
   exit
 }
 

@@ -82,23 +82,74 @@ foreach {group spec} $groups {
 # Clock arrival at the port registers
 # ----------------------------------------------------------------------------
 
-set port_registers [dict create \
-  clk      [concat [registers_from {eq_data[*] eq_valid eq_block_start}] \
-                   [registers_from fec_stall] \
-                   [registers_to {fec_soft[*] fec_valid fec_block_start}]] \
-  ring_clk [concat [registers_from {ring_in_data[*] ring_in_frame}] \
-                   [registers_to {ring_out_data[*] ring_out_frame}]]]
-dict for {clock registers} $port_registers {
+# The port registers of a clock are those that its clocked ports reach or
+# that drive them, scan ports included. The reset pins are left out, because
+# their bound into the synchronizers ignores the clock latency.
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs  "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set port_groups [dict create \
+  clk [dict create \
+    west_inputs  [registers_from {eq_data[*] eq_valid eq_block_start}] \
+    stall_input  [registers_from fec_stall] \
+    east_outputs [registers_to {fec_soft[*] fec_valid fec_block_start}] \
+    scan_inputs  [registers_from $core_scan_inputs] \
+    scan_outputs [registers_to $core_scan_outputs]] \
+  ring_clk [dict create \
+    ring_inputs  [registers_from {ring_in_data[*] ring_in_frame}] \
+    ring_outputs [registers_to {ring_out_data[*] ring_out_frame}] \
+    scan_inputs  [registers_from {scan_in[15]}] \
+    scan_outputs [registers_to {scan_out[15]}]]]
+
+# Arrivals are midway between early and late, and offsets count from the
+# mean over every register of the clock, which is where the SDC's reference
+# register lies
+set register_list [open $::report_dir/port_registers_${mode}_$corner.txt w]
+puts $register_list [join {clock group register arrival_ps offset_ps} \t]
+dict for {clock groups} $port_groups {
   set arrivals [register_arrivals $clock $corner]
-  set all [dict values $arrivals]
-  set values {}
-  foreach register $registers {
-    if {[dict exists $arrivals $register]} {
-      lappend values [dict get $arrivals $register]
+  set average [mean [dict values $arrivals]]
+  set port_arrivals {}
+  dict for {group registers} $groups {
+    set values {}
+    set missing 0
+    foreach register $registers {
+      if {![dict exists $arrivals $register]} {
+        incr missing
+        continue
+      }
+      set arrival [dict get $arrivals $register]
+      lappend values $arrival
+      dict set port_arrivals $register $arrival
+      puts $register_list [format "%s\t%s\t%s\t%.1f\t%+.1f" $clock $group $register $arrival \
+        [expr {$arrival - $average}]]
+    }
+    if {![llength $values]} {
+      puts "CLOCK $mode $corner $clock $group none of [llength $registers] endpoints is a clocked register"
+      continue
+    }
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "CLOCK %s %s %s %s %d registers from %.1f to %.1f ps, %+.1f to %+.1f ps from the mean%s" \
+      $mode $corner $clock $group [llength $values] $low $high \
+      [expr {$low - $average}] [expr {$high - $average}] \
+      [expr {$missing ? ", $missing other endpoints" : ""}]]
+  }
+
+  set worst ""
+  dict for {register arrival} $port_arrivals {
+    if {$worst eq "" || abs($arrival - $average) > abs([dict get $port_arrivals $worst] - $average)} {
+      set worst $register
     }
   }
-  puts [format "CLOCK %s %s %s mean %.1f ps over %d registers, port registers %d from %.1f to %.1f ps (skew %.1f)" \
-    $mode $corner $clock [mean $all] [llength $all] [llength $values] \
+  set values [dict values $port_arrivals]
+  puts [format "CLOCK %s %s %s mean %.1f ps over %d registers, port registers %d from %.1f to %.1f ps (skew %.1f), worst %+.1f ps from the mean at %s" \
+    $mode $corner $clock $average [dict size $arrivals] [llength $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
+    [expr {[dict get $port_arrivals $worst] - $average}] $worst]
 }
+close $register_list

@@ -70,18 +70,20 @@ expect lef_dropped_obstruction fail "has no LEF obstruction" $LEF_CHECK --spoil 
 # Timing models against flat timing
 # ----------------------------------------------------------------------------
 
-# One corner per session on both sides
+# One corner per session on both sides. The flat sessions read the layout
+# and take most of the time, so those of the corners run side by side, one
+# thread each.
 note "== Timing models"
-first_corner=""
+flat_session() {
+  local corner=$1 spef=$2
+  env VIEWS_SIDE=flat VIEWS_CORNER=$corner VIEWS_SPEF=$spef VIEWS_OUTPUT=$WORK/flat_$corner.tsv \
+    $OPENROAD -log $WORK/flat_${corner}_openroad.log scripts/views_timing.tcl > "$WORK/flat_$corner.log" 2>&1
+  echo $? > "$WORK/flat_$corner.status"
+}
+
+checked=()
 for corner in $CORNERS; do
   library=$BUILD_DIR/cuitzeo_mnc_$corner.lib
-  early_library=$BUILD_DIR/cuitzeo_mnc_${corner}_early.lib
-  early=()
-  if [ -s "$early_library" ]; then
-    early=(VIEWS_EARLY_LIB=$early_library)
-  else
-    miss "$corner: $early_library is missing, so early clock to output comes from the late model"
-  fi
   if [ -n "$PARASITICS" ]; then
     spef=$PARASITICS/${corner^^}.spef
   else
@@ -91,12 +93,27 @@ for corner in $CORNERS; do
     miss "$corner: $library or $spef is missing"
     continue
   fi
-  [ -n "$first_corner" ] || first_corner=$corner
+  note "parasitics $corner: $spef"
+  checked+=("$corner")
+  flat_session "$corner" "$spef" &
+done
+wait
 
-  expect flat_$corner pass "" env VIEWS_SIDE=flat VIEWS_CORNER=$corner VIEWS_SPEF=$spef \
-    VIEWS_OUTPUT=$WORK/flat_$corner.tsv $OPENROAD -log $WORK/flat_${corner}_openroad.log scripts/views_timing.tcl
-  expect model_$corner pass "" env VIEWS_SIDE=model VIEWS_CORNER=$corner VIEWS_LIB=$library "${early[@]}" \
-    VIEWS_OUTPUT=$WORK/model_$corner.tsv $STA scripts/views_timing.tcl
+for corner in "${checked[@]}"; do
+  early_library=$BUILD_DIR/cuitzeo_mnc_${corner}_early.lib
+  early=()
+  if [ -s "$early_library" ]; then
+    early=(VIEWS_EARLY_LIB=$early_library)
+  else
+    miss "$corner: $early_library is missing, so early clock to output comes from the late model"
+  fi
+  if [ "$(cat "$WORK/flat_$corner.status" 2>/dev/null)" = 0 ]; then
+    note "ok: flat_$corner"
+  else
+    miss "flat_$corner failed ($WORK/flat_$corner.log): $(grep -m3 -e FAIL -e Error "$WORK/flat_$corner.log" | tr '\n' ' ')"
+  fi
+  expect model_$corner pass "" env VIEWS_SIDE=model VIEWS_CORNER=$corner VIEWS_LIB=$BUILD_DIR/cuitzeo_mnc_$corner.lib \
+    "${early[@]}" VIEWS_OUTPUT=$WORK/model_$corner.tsv $STA scripts/views_timing.tcl
   if [ ! -s "$WORK/flat_$corner.tsv" ] || [ ! -s "$WORK/model_$corner.tsv" ]; then
     miss "$corner: a timing session wrote no figures"
     continue
@@ -104,28 +121,33 @@ for corner in $CORNERS; do
   expect compare_$corner pass "" python3 scripts/views_compare.py --corner $corner \
     --flat $WORK/flat_$corner.tsv --model $WORK/model_$corner.tsv \
     --arcs $WORK/model_${corner}_arcs.tsv --spec $SPEC
-  note "parasitics $corner: $spef"
   grep -e "^readback" -e "^corner" "$WORK/compare_$corner.log" >> "$REPORT"
-  grep -P "\t(ok|FAIL|noted)$" "$WORK/compare_$corner.log" | sed 's/^/table\t/' >> "$REPORT"
+  grep -P "\t(ok|FAIL)$" "$WORK/compare_$corner.log" | sed 's/^/table\t/' >> "$REPORT"
   grep "^FAIL" "$WORK/compare_$corner.log" >> "$REPORT"
 done
 
-# A spoiled model must fail the readback and the comparison
-if [ -n "$first_corner" ]; then
-  corner=$first_corner
-  for fault in rename-port shift-setup; do
+# A spoiled model must fail the readback and the comparison: a port
+# renamed, the setup of one port moved, the output delays of every load
+# made those of the SDC load, and the constraints of every input transition
+# made those of the first
+if [ ${#checked[@]} -gt 0 ]; then
+  corner=${checked[0]}
+  for fault in rename-port shift-setup flatten-load flatten-transition; do
     spoiled=$WORK/spoiled_${fault}_$corner.lib
     python3 scripts/spoil_liberty.py $BUILD_DIR/cuitzeo_mnc_$corner.lib $spoiled --fault $fault > /dev/null \
       || miss "cannot spoil the $corner model with $fault"
-    env VIEWS_SIDE=model VIEWS_CORNER=$corner VIEWS_LIB=$spoiled VIEWS_OUTPUT=$WORK/spoiled_${fault}.tsv \
-      $STA scripts/views_timing.tcl > $WORK/spoiled_${fault}_sta.log 2>&1
+    env VIEWS_SIDE=model VIEWS_CORNER=$corner VIEWS_LIB=$spoiled VIEWS_EARLY_LIB=$BUILD_DIR/cuitzeo_mnc_${corner}_early.lib \
+      VIEWS_OUTPUT=$WORK/spoiled_${fault}.tsv $STA scripts/views_timing.tcl > $WORK/spoiled_${fault}_sta.log 2>&1
   done
-  expect liberty_renamed_port fail "port fec_stall is missing from the model" python3 scripts/views_compare.py \
-    --corner $corner --flat $WORK/flat_$corner.tsv --model $WORK/spoiled_rename-port.tsv \
-    --arcs $WORK/spoiled_rename-port_arcs.tsv --spec $SPEC
-  expect liberty_shifted_setup fail "fec_stall setup_required: model differs by" python3 scripts/views_compare.py \
-    --corner $corner --flat $WORK/flat_$corner.tsv --model $WORK/spoiled_shift-setup.tsv \
-    --arcs $WORK/spoiled_shift-setup_arcs.tsv --spec $SPEC
+  for check in "liberty_renamed_port rename-port port fec_stall is missing from the model" \
+               "liberty_shifted_setup shift-setup fec_stall setup_required: model differs by" \
+               "liberty_flat_load flatten-load clock_to_output_max@40fF: model differs by" \
+               "liberty_flat_transition flatten-transition setup_required@60ps: model differs by"; do
+    read -r name fault pattern <<< "$check"
+    expect $name fail "$pattern" python3 scripts/views_compare.py --corner $corner \
+      --flat $WORK/flat_$corner.tsv --model $WORK/spoiled_$fault.tsv \
+      --arcs $WORK/spoiled_${fault}_arcs.tsv --spec $SPEC
+  done
 fi
 
 # ----------------------------------------------------------------------------

@@ -13,30 +13,34 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_lef import read_spec_ports  # noqa: E402
 
+INPUT = ["setup_required", "hold_required", "capacitance"]
+OUTPUT = ["clock_to_output_max", "clock_to_output_min", "transition_max", "transition_min"]
 GROUPS = [
-    ("eq_*", "input", r"eq_(data\[\d+\]|valid|block_start)"),
-    ("fec_stall", "input", r"fec_stall"),
-    ("ring_in_*", "input", r"ring_in_(data\[\d+\]|frame)"),
-    ("scan_in", "input", r"scan_in\[\d+\]"),
-    ("fec_*", "output", r"fec_(soft\[\d+\]|valid|block_start)"),
-    ("ring_out_*", "output", r"ring_out_(data\[\d+\]|frame)"),
-    ("scan_out", "output", r"scan_out\[\d+\]"),
+    ("eq_*", INPUT, r"eq_(data\[\d+\]|valid|block_start)"),
+    ("fec_stall", INPUT, r"fec_stall"),
+    ("ring_in_*", INPUT, r"ring_in_(data\[\d+\]|frame)"),
+    ("scan_in", INPUT, r"scan_in\[\d+\]"),
+    ("resets", ["capacitance"], r"(ring_)?rst_n"),
+    ("fec_*", OUTPUT, r"fec_(soft\[\d+\]|valid|block_start)"),
+    ("ring_out_*", OUTPUT, r"ring_out_(data\[\d+\]|frame)"),
+    ("scan_out", OUTPUT, r"scan_out\[\d+\]"),
+    ("clocks", ["capacitance"], r"(ring_)?clk"),
+    ("scan_en, test_mode", ["capacitance"], r"scan_en|test_mode"),
 ]
 
-# Figures judged against the tolerance, and the sign that turns a
-# difference of the figure into a difference of slack
-JUDGED = {
+# Every figure is judged, at every load and input transition. The sign
+# turns a difference of a timing figure into a difference of slack, and
+# transitions and capacitances are compared as model less flat.
+SIGNS = {
     "setup_required": +1,
     "hold_required": -1,
     "clock_to_output_max": -1,
     "clock_to_output_min": +1,
+    "transition_max": +1,
+    "transition_min": +1,
+    "capacitance": +1,
 }
-# Away from the SDC load the output tables follow the driver's library
-# table, so these are reported and not judged
-REPORTED = {
-    "clock_to_output_max@20": -1,
-    "clock_to_output_min@20": +1,
-}
+FIGURE = re.compile(r"(%s)(?:@([\d.]+)(ps|fF))?$" % "|".join(SIGNS))
 
 
 def read_figures(path):
@@ -48,16 +52,17 @@ def read_figures(path):
     return figures
 
 
-# The resets are asynchronous at the pins, and the func SDC bounds each one
-# into its synchronizers on its own domain's clock
-RESET_CLOCKS = {"rst_n": "clk", "ring_rst_n": "ring_clk"}
+# The resets are asynchronous at the pins. The func SDC bounds each one into
+# its synchronizers without clock latency, which no model arc can express,
+# so the model carries none.
+RESET_PORTS = {"rst_n", "ring_rst_n"}
 CLOCK_PORTS = {"clk", "ring_clk"}
 SUPPLY_PORTS = {"VDD", "VSS"}
 
 
 def expected_arcs(port, direction, clock):
-    if port in RESET_CLOCKS:
-        return {f"setup:{RESET_CLOCKS[port]}"}
+    if port in RESET_PORTS:
+        return set()
     match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", port)
     if match:
         clock = "ring_clk" if int(match.group(2)) == 15 else "clk"
@@ -102,10 +107,16 @@ def check_arcs(path, spec, failures):
 
 
 def group_of(port):
-    for name, direction, pattern in GROUPS:
+    for name, _, pattern in GROUPS:
         if re.fullmatch(pattern, port):
             return name
     return None
+
+
+def condition(suffix):
+    # Sort key of a figure's load or transition, the plain figure first
+    match = FIGURE.match(suffix)
+    return (match.group(3) or "", float(match.group(2) or 0))
 
 
 def main():
@@ -115,7 +126,8 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--arcs", required=True)
     parser.add_argument("--spec", required=True)
-    parser.add_argument("--tolerance", type=float, default=5.0)
+    parser.add_argument("--tolerance", type=float, default=3.0, help="ps")
+    parser.add_argument("--capacitance-tolerance", type=float, default=0.05, help="fF")
     arguments = parser.parse_args()
 
     flat = read_figures(arguments.flat)
@@ -124,10 +136,12 @@ def main():
     check_arcs(arguments.arcs, read_spec_ports(arguments.spec, with_clock=True), failures)
 
     # Every figure of the flat block must exist in the model and the reverse
+    judged = set()
     for key in sorted(set(flat) | set(model)):
         port, figure, transition = key
-        if figure not in JUDGED and figure not in REPORTED:
+        if not FIGURE.match(figure):
             continue
+        judged.add(figure)
         if group_of(port) is None:
             failures.append(f"{port} is in no port group")
         elif key not in model:
@@ -136,48 +150,54 @@ def main():
             failures.append(f"{port} {figure} {transition}: in the model, missing from flat timing")
 
     rows = []
-    for group, direction, pattern in GROUPS:
-        figures = ["setup_required", "hold_required"] if direction == "input" \
-            else ["clock_to_output_max", "clock_to_output_min"] + list(REPORTED)
-        for figure in figures:
-            sign = JUDGED.get(figure, REPORTED.get(figure))
-            worst_flat = worst_model = None
-            largest = None
-            for (port, name, transition), flat_value in flat.items():
-                if name != figure or group_of(port) != group:
-                    continue
-                if (port, name, transition) not in model:
-                    continue
-                model_value = model[(port, name, transition)]
-                if figure.endswith("_required"):
-                    arrival = flat[(port, "arrival_max" if figure == "setup_required" else "arrival_min", transition)]
-                    flat_slack = sign * (flat_value - arrival)
-                    model_slack = sign * (model_value - arrival)
-                    worst_flat = flat_slack if worst_flat is None else min(worst_flat, flat_slack)
-                    worst_model = model_slack if worst_model is None else min(worst_model, model_slack)
-                else:
-                    pick = max if "_max" in figure else min
-                    worst_flat = flat_value if worst_flat is None else pick(worst_flat, flat_value)
-                    worst_model = model_value if worst_model is None else pick(worst_model, model_value)
-                difference = sign * (model_value - flat_value)
-                if largest is None or abs(difference) > abs(largest[0]):
-                    largest = (difference, f"{port} {transition}")
-            if largest is None:
-                failures.append(f"{group} {figure}: no figure on either side")
+    for group, bases, pattern in GROUPS:
+        for base in bases:
+            figures = sorted((figure for figure in judged if FIGURE.match(figure).group(1) == base),
+                             key=condition)
+            if not figures:
+                failures.append(f"{group} {base}: no figure on either side")
                 continue
-            verdict = "ok" if abs(largest[0]) <= arguments.tolerance else "FAIL"
-            if figure in REPORTED and verdict == "FAIL":
-                verdict = "noted"
-            if verdict == "FAIL":
-                failures.append(f"{group} {figure}: model differs by {largest[0]:+.1f} ps at {largest[1]}")
-            rows.append((group, figure, arguments.corner, worst_flat, worst_model, largest[0], largest[1], verdict))
+            for figure in figures:
+                sign = SIGNS[base]
+                tolerance = arguments.capacitance_tolerance if base == "capacitance" else arguments.tolerance
+                worst_flat = worst_model = None
+                largest = None
+                for (port, name, transition), flat_value in flat.items():
+                    if name != figure or group_of(port) != group:
+                        continue
+                    if (port, name, transition) not in model:
+                        continue
+                    model_value = model[(port, name, transition)]
+                    if base.endswith("_required"):
+                        arrival_name = name.replace(base, "arrival_max" if base == "setup_required" else "arrival_min")
+                        arrival = flat[(port, arrival_name, transition)]
+                        flat_slack = sign * (flat_value - arrival)
+                        model_slack = sign * (model_value - arrival)
+                        worst_flat = flat_slack if worst_flat is None else min(worst_flat, flat_slack)
+                        worst_model = model_slack if worst_model is None else min(worst_model, model_slack)
+                    else:
+                        pick = min if base.endswith("_min") else max
+                        worst_flat = flat_value if worst_flat is None else pick(worst_flat, flat_value)
+                        worst_model = model_value if worst_model is None else pick(worst_model, model_value)
+                    difference = sign * (model_value - flat_value)
+                    if largest is None or abs(difference) > abs(largest[0]):
+                        largest = (difference, port if transition == "-" else f"{port} {transition}")
+                if largest is None:
+                    failures.append(f"{group} {figure}: no figure on either side")
+                    continue
+                verdict = "ok" if abs(largest[0]) <= tolerance else "FAIL"
+                if verdict == "FAIL":
+                    failures.append(f"{group} {figure}: model differs by {largest[0]:+.2f} at {largest[1]}")
+                rows.append((group, figure, arguments.corner, worst_flat, worst_model, largest[0], largest[1], verdict))
 
-    print(f"corner {arguments.corner}: {len(rows)} figures compared, tolerance {arguments.tolerance:.1f} ps")
+    print(f"corner {arguments.corner}: {len(rows)} figures compared, tolerance {arguments.tolerance:.1f} ps "
+          f"and {arguments.capacitance_tolerance:.2f} fF")
     header = ("Group", "Figure", "Corner", "Flat", "Model", "Difference", "At", "Verdict")
     print("\t".join(header))
     for group, figure, corner, worst_flat, worst_model, difference, where, verdict in rows:
-        print("\t".join([group, figure, corner, f"{worst_flat:.1f}", f"{worst_model:.1f}",
-                         f"{difference:+.1f}", where, verdict]))
+        digits = 2 if figure == "capacitance" else 1
+        print("\t".join([group, figure, corner, f"{worst_flat:.{digits}f}", f"{worst_model:.{digits}f}",
+                         f"{difference:+.{digits}f}", where, verdict]))
     for failure in failures:
         print(f"FAIL: {failure}")
     print(f"views_compare {arguments.corner}: {'FAIL' if failures else 'PASS'}")

@@ -178,51 +178,86 @@ foreach pattern [concat $checked_clk_outputs $checked_ring_outputs] {
   lappend output_ports {*}[get_ports $pattern]
 }
 
-foreach port $input_ports {
+# Loads and input transitions of the comparison. Loads and transitions off
+# the axes of the model's tables test the interpolation between points.
+set check_loads       {5 7 10 14 20 28 40}
+set check_transitions {15 60}
+
+# Capacitance of each input pin, the whole net behind it on the flat side,
+# where the larger of the rise and fall figures is taken as in the model
+foreach port [all_inputs] {
   set name [get_full_name $port]
-  foreach transition {rise fall} {
-    set setup_slack [get_property $port slack_max_$transition]
-    set hold_slack  [get_property $port slack_min_$transition]
-    if {$side eq "flat"} {
-      set late  [port_arrival $name $transition max]
-      set early [port_arrival $name $transition min]
-      figure $name arrival_max $transition $late
-      figure $name arrival_min $transition $early
-      if {$late ne "" && ![string match "*INF*" $setup_slack]} {
-        figure $name setup_required $transition [expr {$late + $setup_slack}]
-      }
-      if {$early ne "" && ![string match "*INF*" $hold_slack]} {
-        figure $name hold_required $transition [expr {$early - $hold_slack}]
-      }
-    } else {
-      figure $name setup_required $transition $setup_slack
-      if {![string match "*INF*" $hold_slack]} {
-        figure $name hold_required $transition [expr {-$hold_slack}]
+  if {$side eq "flat"} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    with_output_to_variable net_report [list report_net -digits 5 [$net getName]]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $net_report -> low high]} {
+      error "views_timing: no total capacitance in the net report of $name"
+    }
+    set capacitance [expr {$high eq "" ? $low : $high}]
+  } else {
+    set capacitance [get_property [get_lib_pins [get_name [$model liberty_library]]/cuitzeo_mnc/$name] capacitance]
+  }
+  figure $name capacitance - $capacitance
+}
+
+# Setup and hold at the inputs, first with an ideal edge at every input as
+# when the model is written, then at each input transition
+proc input_figures {suffix} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  foreach port $::input_ports {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      set setup_slack [get_property $port slack_max_$transition]
+      set hold_slack  [get_property $port slack_min_$transition]
+      if {$::side eq "flat"} {
+        set late  [port_arrival $name $transition max]
+        set early [port_arrival $name $transition min]
+        figure $name arrival_max$suffix $transition $late
+        figure $name arrival_min$suffix $transition $early
+        if {$late ne "" && ![string match "*INF*" $setup_slack]} {
+          figure $name setup_required$suffix $transition [expr {$late + $setup_slack}]
+        }
+        if {$early ne "" && ![string match "*INF*" $hold_slack]} {
+          figure $name hold_required$suffix $transition [expr {$early - $hold_slack}]
+        }
+      } else {
+        figure $name setup_required$suffix $transition $setup_slack
+        if {![string match "*INF*" $hold_slack]} {
+          figure $name hold_required$suffix $transition [expr {-$hold_slack}]
+        }
       }
     }
   }
 }
 
-foreach port $output_ports {
-  set name [get_full_name $port]
-  foreach transition {rise fall} {
-    figure $name clock_to_output_max $transition [port_arrival $name $transition max]
-    figure $name clock_to_output_min $transition [port_arrival $name $transition min]
-  }
+input_figures ""
+foreach input_transition $check_transitions {
+  set_input_transition $input_transition [all_inputs -no_clocks]
+  input_figures @${input_transition}ps
 }
+set_input_transition 0 [all_inputs -no_clocks]
 
-# Output delays once more at twice the SDC load, away from the load at which
-# the model's output tables are anchored. The path iterator reads stale
-# arrivals, so the search is brought up to date first.
-set second_load 20
-set_load $second_load $output_ports
-sta::worst_slack_cmd max
-sta::worst_slack_cmd min
-foreach port $output_ports {
-  set name [get_full_name $port]
-  foreach transition {rise fall} {
-    figure $name clock_to_output_max@$second_load $transition [port_arrival $name $transition max]
-    figure $name clock_to_output_min@$second_load $transition [port_arrival $name $transition min]
+# Clock to output and output transition at each load. On the flat side a
+# load set after the SPEF is read does not reach the reduced parasitics of
+# the net, so the SPEF is read again at every load.
+foreach load $check_loads {
+  set_load $load $output_ports
+  if {$side eq "flat"} {
+    read_spef -corner $corner $::env(VIEWS_SPEF)
+  }
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  foreach port $output_ports {
+    set name [get_full_name $port]
+    foreach transition {rise fall} {
+      figure $name clock_to_output_max@${load}fF $transition [port_arrival $name $transition max]
+      figure $name clock_to_output_min@${load}fF $transition [port_arrival $name $transition min]
+      figure $name transition_max@${load}fF $transition [get_property $port slew_max_$transition]
+      figure $name transition_min@${load}fF $transition [get_property $port slew_min_$transition]
+    }
   }
 }
 close $stream
