@@ -78,7 +78,8 @@ synth: $(FLOW_DIR)/synth.done
 
 STAGE_COMMON := flow/load.tcl flow/settings.tcl $(SDC_FILES)
 
-# run_stage: name, script, stamp inputs, previous stamp
+# run_stage: name, script, stamp inputs, previous stamp. A stage that copies
+# its input keeps the input's date, so the database is touched afterwards.
 define run_stage
 $(STAMP_DIR)/$(1): $(4) FORCE | $(if $(5),$(5),$(FLOW_DIR)/synth.done)
 	$$(call stamp,$(2) $(3) $(STAGE_COMMON) $(4),$(NUM_CORES))
@@ -87,6 +88,7 @@ $(FLOW_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(5)
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	rm -f $(LOG_DIR)/$(1).time
 	BUILD_DIR=$(FLOW_DIR) $(TIMED) $(LOG_DIR)/$(1).time $(OPENROAD) -log $(LOG_DIR)/$(1).log $(2)
+	touch $$@
 endef
 
 $(eval $(call run_stage,2_1_floorplan,flow/floorplan.tcl,$(FLOW_DIR)/1_synth.v,,))
@@ -315,7 +317,8 @@ ECO_CONFIG  := signoff/cuitzeo_mnc_eco.toml
 .PHONY: eco-source
 
 # The copy is assembled beside the old one and synchronized by content, so
-# that files whose content is unchanged keep their dates
+# that files whose content is unchanged keep their dates. The copy keeps its
+# own record of the ECO's figures once a sign-off run has written it.
 eco-source:
 	rm -rf $(ECO_SRC).new
 	mkdir -p $(ECO_SRC).new $(ECO_DIR)/build $(ECO_SRC)
@@ -325,7 +328,8 @@ eco-source:
 	  patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; \
 	done
 	find $(ECO_SRC).new -name '*.orig' -delete
-	rsync -rlc --delete --exclude /build $(ECO_SRC).new/ $(ECO_SRC)/
+	rsync -rlc --delete --exclude /build --exclude /runs/signoff.csv $(ECO_SRC).new/ $(ECO_SRC)/
+	test -f $(ECO_SRC)/runs/signoff.csv || cp $(ECO_SRC).new/runs/signoff.csv $(ECO_SRC)/runs/signoff.csv
 	rm -rf $(ECO_SRC).new
 	ln -sfn ../build $(ECO_SRC)/build
 
@@ -392,6 +396,7 @@ $(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(3) FORCE | $(ECO_FLOW)/$(4).odb
 $(ECO_FLOW)/$(1).odb: $(ECO_STAMPS)/$(1)
 	rm -f $(ECO_LOGS)/$(1).time
 	$(ECO_RUN) $(ECO_LOGS)/$(1).time $(OPENROAD) -log $(ECO_LOGS)/$(1).log $(2)
+	touch $$@
 endef
 
 $(eval $(call eco_stage,5_3_eco,flow/eco.tcl,function,5_2_detail_route))
@@ -564,7 +569,7 @@ eco-negative: eco-synth
 # The corners' models are written side by side, one thread each, and read
 # back against sign-off's parasitics of the ECO
 eco-views: eco-build
-	$(MAKE) --no-print-directory -j3 views NUM_CORES=1 VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+	$(MAKE) --no-print-directory -j3 views VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
 
 eco-views-check:
 	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) \

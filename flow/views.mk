@@ -26,6 +26,11 @@ VIEW_EARLY_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cuitzeo_mnc_$(co
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/cuitzeo_mnc_$(mode).sdc)
 VIEW_RUN  := BUILD_DIR=$(VIEW_DIR) $(TIMED)
 
+# Every view session runs on its own thread count, so that the corners can
+# run side by side without touching the flow's NUM_CORES and its stamps
+VIEW_THREADS  ?= 1
+VIEW_OPENROAD := openroad -no_init -exit -threads $(VIEW_THREADS)
+
 .PHONY: views views-check
 
 # The rules file holds one extraction corner, so one SPEF serves every
@@ -42,14 +47,14 @@ $(VIEW_STAMP_DIR)/6_views: $(VIEW_STAMP) FORCE | $(VIEW_DIR)/6_final.odb
 $(VIEW_LEF): $(VIEW_STAMP_DIR)/6_views | $(VIEW_DIR)/6_final.odb
 	rm -f $@ $(VIEW_LOG_DIR)/6_view_lef.time
 	VIEW=lef $(VIEW_RUN) $(VIEW_LOG_DIR)/6_view_lef.time \
-	  $(OPENROAD) -log $(VIEW_LOG_DIR)/6_view_lef.log flow/views.tcl
+	  $(VIEW_OPENROAD) -log $(VIEW_LOG_DIR)/6_view_lef.log flow/views.tcl
 	test -s $@
 
 # The session of each corner writes the model and its early companion
 $(VIEW_LIBS): $(VIEW_DIR)/cuitzeo_mnc_%.lib: $(VIEW_STAMP_DIR)/6_views | $(VIEW_DIR)/6_final.odb $(VIEW_DIR)/6_final.spef
 	rm -f $@ $(VIEW_DIR)/cuitzeo_mnc_$*_early.lib $(VIEW_LOG_DIR)/6_view_lib_$*.time
 	VIEW=liberty VIEW_CORNER=$* $(VIEW_RUN) $(VIEW_LOG_DIR)/6_view_lib_$*.time \
-	  $(OPENROAD) -log $(VIEW_LOG_DIR)/6_view_lib_$*.log flow/views.tcl
+	  $(VIEW_OPENROAD) -log $(VIEW_LOG_DIR)/6_view_lib_$*.log flow/views.tcl
 	test -s $@
 	test -s $(VIEW_DIR)/cuitzeo_mnc_$*_early.lib
 
@@ -59,7 +64,7 @@ $(VIEW_EARLY_LIBS): $(VIEW_DIR)/cuitzeo_mnc_%_early.lib: $(VIEW_DIR)/cuitzeo_mnc
 $(VIEW_SDCS): $(VIEW_DIR)/cuitzeo_mnc_%.sdc: $(VIEW_STAMP_DIR)/6_views | $(VIEW_DIR)/6_final.odb $(VIEW_DIR)/6_final.spef
 	rm -f $@ $(VIEW_LOG_DIR)/6_view_sdc_$*.time
 	VIEW=sdc VIEW_MODE=$* $(VIEW_RUN) $(VIEW_LOG_DIR)/6_view_sdc_$*.time \
-	  $(OPENROAD) -log $(VIEW_LOG_DIR)/6_view_sdc_$*.log flow/views.tcl
+	  $(VIEW_OPENROAD) -log $(VIEW_LOG_DIR)/6_view_sdc_$*.log flow/views.tcl
 	test -s $@
 
 views: $(VIEW_GDS) $(VIEW_DIR)/6_final.v $(VIEW_DIR)/6_final.spef $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_EARLY_LIBS) $(VIEW_SDCS)
