@@ -34,6 +34,8 @@ route-6      3          make signoff, clean   +4.6      0.0       -0.4      0   
 eco-5        3          stage on route-6      +4.6      0.0       +9.9      -          0      9,573
 route-7      3          make signoff, release +2.2      0.0       +7.5      0          0      9,574
 views-2      3          views of route-7      -         -         -         -          -      -
+eco-6        3          ECO on route-7, GDS   +2.1      0.0       +7.2      -          0      9,612
+views-3      3          views of route-7      -         -         -         -          -      -
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -46,4 +48,6 @@ route runs are sign-off's at FF; earlier ones are the flow's. The DRC
 column of route-6 is the corner-spacing marker that sign-off's routing
 check found on M2. Run eco-4 is the
 ECO test (20 hold buffers and three resized cells on the route-4 routed
-database), with the flow's extraction and the router's count.
+database), with the flow's extraction and the router's count. Run eco-6 is
+the first functional ECO of release 1.1 on the route-7 database, with the
+figures of its own sign-off run.
