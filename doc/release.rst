@@ -89,3 +89,44 @@ The weaknesses below are known and accepted for this release.
 - Setup at SS has 2.2 ps of margin, inside the solver, and hold at the
   stall input 12.9 ps at FF. Timing at the top from the models or flat can
   read a few ps worse.
+
+4. Release 1.1
+==============
+
+4.1 Change
+----------
+
+Release 1.1 saturates each soft bit to -15 to 15, where release 1.0
+saturates to -16 to 15 (block specification, section 6). The FEC decoder
+takes each soft bit as a sign and a 4-bit magnitude, so it has no code for
+-16, and a symmetric range keeps its min-sum magnitudes unbiased. The
+solver's offsets and slopes, the statistics, the changed-decision count and
+every other output are those of release 1.0.
+
+The change was made as an ECO on the routed database of release 1.0, with
+the pins, outline, clock tree and the place of every unchanged cell kept.
+The RTL, model, test cases and scripts of the repository stay those of
+release 1.0, and ``make signoff`` still builds and signs off 1.0. The lane
+RTL, the reference model and the test cases of 1.1 stand as patches in
+``eco/``, which ``make eco-source`` applies to a copy of the repository.
+
+4.2 ECO
+-------
+
+Before the ECO was routed, the register comparison of the two RTL trees
+found 24 register bits whose next state changed, bit 0 of the MSB and of the
+LSB soft bit of each lane (``g_lane[i].u_lane.soft_bits[0]`` and
+``soft_bits[5]``). Their fan-in cones in the patched netlist hold 440 cells,
+and 36 gates of release 1.0 fed only the old D pins. The ECO configuration
+``signoff/cuitzeo_mnc_eco.toml`` takes these counts as its goals (440 cells
+added, 36 removed, none moved, at most 1,575 nets rerouted), and its
+``[frozen]`` table keeps the ports, pins, pin order, outline, clock tree and
+placement of release 1.0, with the 36 swept gates as its only exceptions.
+
+The ECO stages run from ``make eco-build``. The patched RTL is synthesized
+with the flow's settings, the cones are taken into release 1.0's final
+database with new names (``eco11_*``) while the registers keep theirs, the
+dead gates are swept, the new cells are legalized with every other cell
+locked, and only the nets whose pins changed, or whose M1, V1 or M2 wires
+lie over a new cell's site, lose their wires and are routed again. The
+routed repair, fill, final and GDS stages of the flow follow unchanged.
