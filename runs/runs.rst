@@ -36,6 +36,9 @@ route-7      3          make signoff, release +2.2      0.0       +7.5      0   
 views-2      3          views of route-7      -         -         -         -          -      -
 eco-6        3          ECO on route-7, GDS   +2.1      0.0       +7.2      -          0      9,612
 views-3      3          views of route-7      -         -         -         -          -      -
+route-8      3          release run, 1.0      +4.6      0.0       +9.9      0          0      9,573
+eco-7        3          release run, ECO      +4.6      0.0       +9.9      -          0      9,610
+views-4      3          views of eco-7        -         -         -         -          -      -
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -51,3 +54,9 @@ ECO test (20 hold buffers and three resized cells on the route-4 routed
 database), with the flow's extraction and the router's count. Run eco-6 is
 the first functional ECO of release 1.1 on the route-7 database, with the
 figures of its own sign-off run.
+
+Runs route-8, eco-7 and views-4 are the three parts of the release run of
+release 1.1 (``make release-1.1`` from a clean clone at commit 8f2000e):
+release 1.0 rebuilt and signed off, the saturation ECO on that database with
+its own sign-off, and the views of the ECO database. Their records are in
+eco-7.rst and views-4.rst.
