@@ -168,7 +168,9 @@ ring_clk FF     149.2 ps     617        538            139.2 to 187.6 ps    +38.
 The specification balances the input and output port registers of ``clk``
 to within 30 ps of the mean arrival. All 254 lie within 25.0 ps of it at SS,
 which is also the port skew that the sign-off of run route-7 found over its
-254 ``clk`` port registers, and the west input and east output registers
+254 ``clk`` port registers (its item for ``clk`` at SS; the single port-skew
+figure of the sign-off report is the larger of the two clocks' items, the
+``ring_clk`` one), and the west input and east output registers
 alone lie within 9.1 ps. The path report writes every port register with its
 arrival and offset to ``port_registers_func_<corner>.txt`` in the reports
 folder of the build. Earlier
@@ -179,6 +181,33 @@ clock-target check, which measures the late arrivals of the 220 west input
 and east output registers from their own mean (393.7 ps) and so says how
 evenly those registers are clocked, not where they lie against the mean
 that the chip balances to.
+
+The tables above are those of release 1.0. Release 1.1 was made on a rebuild
+of release 1.0 whose clock tree differs (release notes, section 4.3), so its
+arrivals differ. The table below gives them, from the path report on the
+final database of release 1.1 with its sign-off's parasitics, one corner per
+session (run record views-4). The largest offsets equal the clock items of
+the sign-off of run eco-7.
+
+======== ====== ============ ============================ =========== ====================================
+Clock    Corner Mean arrival Port registers               Largest     At
+======== ====== ============ ============================ =========== ====================================
+clk      SS     358.2 ps     254, 338.6 to 388.7 ps       +30.5 ps    ``u_core_reset.stage1`` (scan input)
+clk      TT     262.3 ps     254, 248.9 to 287.1 ps       +24.8 ps    ``u_core_reset.stage1``
+clk      FF     208.3 ps     254, 198.3 to 230.6 ps       +22.3 ps    ``u_core_reset.stage1``
+ring_clk SS     243.2 ps     538, 226.7 to 303.3 ps       +60.2 ps    ``u_ring.ring_out_data[4]``
+ring_clk TT     182.8 ps     538, 170.6 to 230.3 ps       +47.5 ps    ``u_ring.ring_out_data[4]``
+ring_clk FF     148.9 ps     538, 139.0 to 189.2 ps       +40.2 ps    ``u_ring.ring_out_data[4]``
+======== ====== ============ ============================ =========== ====================================
+
+In release 1.1 at SS, the ``clk`` west input registers lie from -2.9 to
++5.2 ps of the mean, the stall registers from -6.9 to +25.9 ps and the east
+output registers from -7.1 to +0.9 ps; the scan input registers reach
++30.5 ps, 0.5 ps beyond the specification's 30 ps, at the first register of
+one chain. Sign-off's bar for this skew, 5% of the period (42.3 ps), holds.
+A chip that takes release 1.1 balances its ``clk`` tree against 358.2 ps at
+SS, 11.1 ps earlier than for release 1.0. The model writer's clock tree path
+arcs of release 1.1 are 216.7 and 371.4 ps for a rising ``clk`` at SS.
 
 The chip clock tree must bring each edge to the registers of the block at the
 same time as to the port registers of the equalizer and the decoder. Because

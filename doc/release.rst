@@ -18,8 +18,9 @@ project's own scripts, without a hand step. The sign-off command gave
 SIGNOFF PASS and every own script passed. In the same checkout ``make
 views`` then wrote the hand-off views, ``make views-check`` read them back,
 and ``signoff run signoff/cuitzeo_mnc.toml --release`` passed with 28
-checks (run record views-2). The commits after 8fa6cc6 change documents,
-run records and pictures only, and hold the records of this run.
+checks (run record views-2). Up to the work on release 1.1, the commits
+after 8fa6cc6 changed documents, run records and pictures only, and held
+the records of this run.
 
 The table below gives the main figures of run route-7.
 
@@ -130,3 +131,94 @@ dead gates are swept, the new cells are legalized with every other cell
 locked, and only the nets whose pins changed, or whose M1, V1 or M2 wires
 lie over a new cell's site, lose their wires and are routed again. The
 routed repair, fill, final and GDS stages of the flow follow unchanged.
+
+4.3 Run
+-------
+
+Release 1.1 is commit ``8f2000e``. The commits after it change documents,
+run records, the record of figures and the picture only.
+
+Run eco-7 made release 1.1 from a clean clone of commit 8f2000e in one
+command, ``make release-1.1 NUM_CORES=8 RECORD=1``, in 3 hours, without a
+hand step. It rebuilt release 1.0 to GDS and signed it off (SIGNOFF PASS,
+listed as run route-8), ran the saturation case on both RTL trees (release
+1.0 fails it on the -16 symbols alone, release 1.1 passes with a latency of
+454 cycles), applied the ECO to that run's final database of release 1.0,
+signed the ECO database off with ``--record`` and ran the project's own
+scripts on it, wrote and read back the views, and ran ``--release`` on the
+ECO configuration. Every step passed.
+
+The tree repair stage is not repeatable, so the rebuild of release 1.0 in
+this run did not land on the database of run route-7. Its routed repair
+stage added one hold buffer and swapped two cells, and its sign-off figures
+lie within 2.4 ps of route-7's. Release 1.1 is this rebuild with the ECO, so
+its clock tree is that of route-8, not of route-7.
+
+=========================================== =============== ===============
+Figure                                      1.0 (route-7)   1.1 (eco-7)
+=========================================== =============== ===============
+setup, func, SS (846 ps)                    +2.2 ps         +4.6 ps
+setup, shift, SS                            +55.9 ps        +61.9 ps
+hold, both modes, FF                        +7.5 ps         +9.9 ps
+clock-pin slew at TT                        43.1 ps         42.2 ps
+static IR drop, VDD and VSS                 1.80%, 1.35%    1.78%, 1.34%
+power on the sign-off workload              51.67 mW        51.80 mW
+cell area                                   9,574 um²       9,610 um²
+synthesized cells, registers                57,649, 8,445   58,088, 8,445
+cells added, removed, moved by the ECO      -               440, 36, 0
+nets rerouted by the ECO                    -               1,306
+latency                                     454 cycles      454 cycles
+soft-bit range                              -16 to 15       -15 to 15
+=========================================== =============== ===============
+
+The worst setup path into the 24 changed registers gained 86 ps at SS
+(143.3 to 229.3 ps), since the new logic is one or two cells shallower, and
+the worst hold path into them lost 1 ps at FF (25.3 to 24.3 ps).
+
+4.4 Views
+---------
+
+The views of release 1.1 are built in ``build/release_1_1/build/eco/`` of
+the checkout by ``make eco-views`` (the same files as in section 2), and
+``make eco-views-check`` reads them back against the ECO database (run
+record views-4). The models are flat timing of the block at each load of
+their axis, and their setup and hold are tables over the input transition.
+The readback compared 115 figures at each of SS, TT and FF, at loads from 5
+to 40 fF and at three input transitions, and the largest difference was
+1.6 ps, against a tolerance of 3 ps. The release 1.0 models built by the
+repository now come from the same writer; those handed off with run
+views-2 held only at the SDC's 10 fF and should be written again.
+
+The integration notes (section 2.2) give the clock arrivals and port
+registers of both releases. A chip that takes release 1.1 balances its
+``clk`` tree against a mean arrival of 358.2 ps at SS, 11.1 ps earlier than
+in release 1.0.
+
+4.5 Known weaknesses
+--------------------
+
+The weaknesses of release 1.0 in section 3 stand, but for the routed repair
+stage, which has now repaired inside a whole ``make signoff`` (run route-8).
+Release 1.1 adds these:
+
+- The first register of one scan chain, ``u_core_reset.stage1``, receives
+  ``clk`` 30.5 ps after the mean arrival at SS, beyond the 30 ps of the
+  block specification (section 11.4) if scan-input registers count as input
+  port registers. Sign-off's bar (5% of the period, 42.3 ps) passes, and
+  the data port registers lie within -7.1 to +25.9 ps of the mean. It comes
+  from the tree of the route-8 rebuild, which the ECO keeps frozen.
+- The ECO was made on the rebuild of release 1.0 in the same run, not on
+  the database of route-7 that was handed off as release 1.0, since the
+  tree repair stage is not repeatable. A chip that holds release 1.0 takes
+  all views of release 1.1, not the changed netlist alone.
+- The count of rerouted nets (1,306) includes the nets whose wires lay over
+  a new cell's site and the neighbours that the router moved, not only the
+  nets whose pins changed.
+- The four-state reset check does not judge ``scan_out`` on the final
+  netlist, since it follows the stitched chains, whose registers mostly have
+  no reset.
+- The lock of the limits was compared for the ECO configuration and from
+  the repository's root, not for the rebuild of release 1.0 in the release
+  run, whose checkout had no lock beside it.
+- The mutant that opens the history SRAM's clock gate on every valid cycle
+  still survives the bench of release 1.1.
