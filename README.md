@@ -17,34 +17,59 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 
 ## Targets and results
 
-Release 1.0 is commit 8fa6cc6, with the RTL frozen at commit 56f11f0. In
-run route-7, `make signoff NUM_CORES=8 RECORD=1` built it from a clean
-checkout of that commit, from synthesis to GDS, and ran the whole sign-off
-command and the project's own scripts: SIGNOFF PASS, and every own script
-passed. The table compares the specification's targets with that run. Run
-records are in `runs/`, and `signoff/pending` is empty.
+Two releases stand. Release 1.0 is commit 8fa6cc6, with the RTL frozen at
+commit 56f11f0; in run route-7, `make signoff NUM_CORES=8 RECORD=1` built it
+from a clean checkout of that commit, from synthesis to GDS, and ran the
+whole sign-off command and the project's own scripts. Release 1.1 is commit
+8f2000e: release 1.0 with each soft bit saturated to -15 to 15 in place of
+-16 to 15, made as a functional ECO on the routed database (section
+"Release 1.1" below). In run eco-7, `make release-1.1 NUM_CORES=8 RECORD=1`
+built it from a clean clone of that commit in one command: release 1.0 to
+GDS with its sign-off (SIGNOFF PASS, run route-8), the ECO with its own
+sign-off configuration (SIGNOFF PASS, and `--release` passed), the own
+scripts and the views. The table compares the specification's targets with
+those runs. Run records are in `runs/`, and `signoff/pending` is empty.
 
-| Target                                    | Limit                  | Measured                             | Source          |
-|-------------------------------------------|------------------------|--------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | route-7 sign-off |
-| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | route-7 sign-off |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | route-7 sign-off |
-| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | clock_targets, route-7 |
-| Port registers against the mean arrival   | within 30 ps           | 8.0 ps at SS (met)                   | clock_targets, route-7 |
-| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | route-7 sign-off |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | route-7 sign-off |
-| Symbols per valid cycle                   | 12                     | 12 (met)                             | bench, workload |
-| Latency                                   | <= 460, constant       | 454 in every run (met)               | bench           |
-| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | bench, stalls   |
-| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | layout_targets  |
-| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | route-7 sign-off |
-| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | place-3, route-7 |
-| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | layout_targets, route-7 |
-| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | route-7 sign-off |
-| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | route-7 sign-off |
-| DRC, LVS, routing                         | no new class of error  | none (met)                           | route-7 sign-off |
-| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | route-7 sign-off |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | route-7 sign-off |
+| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | Source          |
+|-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------|
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | sign-off        |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | sign-off        |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | sign-off        |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | clock_targets   |
+| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | sign-off clocks, path report (views-3, views-4) |
+| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | clock_targets   |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | sign-off        |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | sign-off        |
+| Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | bench, workload |
+| Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | bench           |
+| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | bench, stalls   |
+| Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | bench, saturation |
+| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | layout_targets, frozen |
+| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | sign-off        |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | place-3, sign-off |
+| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | layout_targets  |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | sign-off        |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | sign-off        |
+| DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | sign-off        |
+| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | sign-off        |
+| ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | sign-off frozen, goals |
+| ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | sign-off frozen, goals |
+| ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | sign-off frozen |
+| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | sign-off        |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | sign-off |
+
+The `clk` port-register row in release 1.1: the first register of one scan
+chain, `u_core_reset.stage1`, receives the clock 30.5 ps after the mean
+arrival at SS, 0.5 ps beyond the 30 ps of the block specification (section
+11.4) if scan-input registers count as input port registers. The west input
+registers lie from -2.9 to +5.2 ps of the mean, the stall registers from
+-6.9 to +25.9 ps and the east output registers from -7.1 to +0.9 ps, and
+sign-off's own bar for this skew (5% of the period, 42.3 ps) passes. The
+offset comes from the clock tree of the rebuild of release 1.0 in the release
+run (30.7 ps there, 25.0 ps in route-7), which the ECO keeps frozen. An
+earlier edition of this table gave 8.0 ps for this target, which is the
+project's clock-target check among the west input and east output registers
+alone; that check now has its own row.
 
 The clock-pin slew of run route-4 is closed at its cause (run record
 route-5). The ring's register file sits by its consumers, 80 to 200 um
@@ -55,9 +80,11 @@ at most 50 um from its buffer, and far leaves are split into groups of
 129.4 to 38.6 um, and the worst clock-pin slew at TT from 77.5 to 43.1 ps.
 The repair stages see the `eq_*` and `fec_stall` inputs 10 ps early for
 hold, which widened hold at the stall input from 5.2 to 12.9 ps at FF. The
-routed repair stage now adds hold buffers and resizes cells and reroutes
-only what it touched (run records eco-4 and eco-5). The figures that rest on
-the SRAMs' typical-only views (paths through the macros, their power) are
+routed repair stage adds hold buffers and resizes cells and reroutes only
+what it touched (run records eco-4 and eco-5); in run route-8 it repaired
+inside a whole `make signoff` (one hold buffer, two swapped cells, from
+-0.59 ps setup and -0.40 ps hold to +4.6 and +9.9 ps). The figures that rest
+on the SRAMs' typical-only views (paths through the macros, their power) are
 estimates.
 
 Known weaknesses:
@@ -67,30 +94,82 @@ Known weaknesses:
   not any port. A bench check of the gate would have to look inside the
   design, which the sign-off bench does not allow.
 - The tree repair stage gives different databases from the same inputs at
-  the same thread count (runs route-5 and route-6), so a rerun can land a
-  few ps either side of the limits.
-- The routed repair stage found nothing to repair in run route-7. Its hold
-  and sizing paths have run on single routed databases only (runs eco-4
-  and eco-5), not inside a whole `make signoff`.
+  the same thread count (runs route-5, route-6 and route-8), so a rerun can
+  land a few ps either side of the limits. Release 1.1 was therefore made on
+  the rebuild of release 1.0 in its own release run, not on route-7's
+  database, and its clock arrivals differ from 1.0's by up to 11 ps.
+- One scan-input register of release 1.1 lies 30.5 ps from the mean `clk`
+  arrival at SS (above).
 - IR drop is judged at an assumed bump field (spec 11.3), not at the chip's
   own bumps.
+- The ECO's count of rerouted nets includes the nets whose wires lay over a
+  new cell's site, not only those whose pins changed.
+- The four-state reset check does not judge `scan_out` on the final netlist
+  of release 1.1, since it follows the stitched chains.
+- The locked limits are compared by `signoff lock` and by the configurations
+  in a checkout that has them beside it; the rebuild of release 1.0 in run
+  eco-7 had none beside its checkout (N/A there), while the ECO
+  configuration in the same run compared them.
 
 `signoff/pending` is empty. `runs/signoff.csv` holds the figures that
-`make signoff RECORD=1` wrote (`signoff run --record`) in run route-7; the
-release run compared them and passed its record check.
+`signoff run --record` wrote: the rows of `cuitzeo_mnc` from run route-7 and
+the rows of `cuitzeo_mnc_eco` from run eco-7. The release run of 1.1
+compared its ECO rows and passed its record check (18 of 18).
 
-## Release 1.0 and hand-off views
+## Release 1.1
+
+The FEC decoder takes each soft bit as a sign and a 4-bit magnitude, so from
+release 1.1 each soft bit saturates to -15 to 15 (spec section 6). The RTL,
+model and scripts of the repository stay those of release 1.0, so that
+`make signoff` still builds and signs off 1.0. The change stands in `eco/`
+as patches (lane RTL, reference model and the directed case `saturation`)
+that `make eco-source` applies to a copy in `build/release_1_1/src`. The
+targets:
+
+| Target                 | What it does                                                            |
+|------------------------|-------------------------------------------------------------------------|
+| `make eco-case-check`  | runs the saturation case on the 1.0 RTL (must fail) and the patched RTL (must pass) |
+| `make eco-build`       | builds release 1.0 where its database is missing, synthesizes the patched RTL, compares the registers, takes the changed cones into 1.0's final database, and runs the routed repair, fill, final and GDS stages |
+| `make eco-signoff`     | `signoff/cuitzeo_mnc_eco.toml` in the copy, and the own scripts on the ECO database |
+| `make eco-paths`       | worst setup and hold paths into the changed registers, before and after |
+| `make eco-views`, `make eco-views-check` | the views of the ECO database and their readback     |
+| `make release-1.1`     | all of the above after `make signoff`, then `--release` on the ECO configuration |
+
+The ECO configuration includes the same locked limits, takes release 1.0's
+final database as the start of its `[frozen]` table (ports, pins, pin order,
+outline, clock tree and placement kept, the 36 swept gates excepted) and
+sets its goals from the patch: 440 cells added, 36 removed, none moved, at
+most 1,575 nets rerouted. Its `files.synth` is the patched RTL's netlist, so
+equivalence proves the ECO netlist against the new RTL. Release notes are in
+`doc/release.rst`, and the records in `runs/eco-7.rst` and `runs/views-4.rst`.
+The new cells (red) sit by each lane's soft-bit registers:
+
+![ECO cells](runs/eco_cells.png)
+
+## Hand-off views
 
 Release 1.0 is commit 8fa6cc6 (release notes in `doc/release.rst`). In the
 checkout of run route-7, `make views` wrote the views below beside the GDS,
-in `build/flow/`, `make views-check` read them back against the final DEF
-and flat timing (every figure within 0.1 ps at the SDC load), and `signoff
-run signoff/cuitzeo_mnc.toml --release` gave SIGNOFF PASS with nothing open
-(run record views-2). The views are built, not committed. The integration
-notes for the lane integrators are in `doc/integration.rst`, and the ring
-register map is section 3 of `doc/interface.rst`.
+in `build/flow/`, `make views-check` read them back, and `signoff run
+signoff/cuitzeo_mnc.toml --release` gave SIGNOFF PASS with nothing open
+(run record views-2). That readback compared the models at the SDC's 10 fF
+only, and its figures at 20 fF were not flat timing; run views-3 found the
+release 1.0 models up to 11.8 ps early at 20 fF and rewrote the writer. The
+models are now flat timing at each load from 1.25 to 80 fF, with setup and
+hold tables over the input transition, and the readback judges every load
+from 5 to 40 fF and three input transitions at SS, TT and FF within 3 ps.
+Release 1.0's views written by the repository today come from this writer.
 
-| View                        | File in `build/flow/`                         |
+The views of release 1.1 are written by `make eco-views` in
+`build/release_1_1/build/eco/` under the same names, and `make
+eco-views-check` reads them back against the ECO database. In run eco-7 they
+passed, with 115 figures at each corner and 1.6 ps at most from flat timing
+(run record views-4). The views are built, not committed. The integration
+notes for the lane integrators are in `doc/integration.rst` (section 2.2
+gives each release's clock arrivals), and the ring register map is section
+3 of `doc/interface.rst`.
+
+| View                        | File in `build/flow/` (1.0), `build/release_1_1/build/eco/` (1.1) |
 |-----------------------------|-----------------------------------------------|
 | Layout                      | `6_final.gds`                                 |
 | Abstract                    | `cuitzeo_mnc.lef`                             |
@@ -109,14 +188,19 @@ mutant checks on the RTL, synthesizes the block, takes it through floorplan,
 scan flop swap, power grid and global placement, checks the placed database
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets) and runs `signoff run --early` on
-it. `.ci/run` calls it. A clean clone took 12 minutes on 8 threads.
+it. It then applies the patches of release 1.1 to a copy of the repository
+and runs the lock, design, bench, coverage and mutant checks of the ECO
+configuration on the patched RTL. `.ci/run` calls it. A clean clone took
+12 to 19 minutes on 8 threads, the longer figure beside another run.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
 SPEF: an abstract LEF, a Liberty model at SS, TT and FF with an early
 companion for hold analysis, and the SDC of each mode. `make views-check`
 reads the abstract back against the final DEF and times each model in a
-wrapper against flat timing of the block (run records views-1, views-2).
+wrapper against flat timing of the block at each load and input
+transition (run records views-3, views-4). `make release-1.1` makes release
+1.1 as described above (about three hours on 8 threads).
 
 ## Required tools
 
