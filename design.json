@@ -65,7 +65,8 @@
       "+case=both_resets",
       "+case=levels",
       "+case=window",
-      "+case=framing"
+      "+case=framing",
+      "+case=saturation"
     ]
   },
   "spec": "doc/spec.rst",

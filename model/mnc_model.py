@@ -157,6 +157,10 @@ def solve(window_sums, scale):
 # Re-demap lane
 # ----------------------------------------------------------------------------
 
+# The decoder takes a sign and a 4-bit magnitude, which has no code for -16
+SOFT_LOW = -15
+SOFT_HIGH = 15
+
 
 def soft_term(scaled, threshold, index, params):
     difference = scaled - threshold
@@ -167,16 +171,20 @@ def soft_term(scaled, threshold, index, params):
     return round_half_away(slope * difference, 256) + offset
 
 
-def redemap(sample, params):
+def soft_terms(sample, params):
     t1, t2, t3 = params.thresholds
     scaled = 16 * sample
-    msb = clamp(soft_term(scaled, t2, 1, params), -16, 15)
+    msb = soft_term(scaled, t2, 1, params)
     if scaled < t2:
         lsb = soft_term(scaled, t1, 0, params)
     else:
         lsb = -soft_term(scaled, t3, 2, params)
-    lsb = clamp(lsb, -16, 15)
     return msb, lsb
+
+
+def redemap(sample, params):
+    msb, lsb = soft_terms(sample, params)
+    return clamp(msb, SOFT_LOW, SOFT_HIGH), clamp(lsb, SOFT_LOW, SOFT_HIGH)
 
 
 def pack_soft(pairs):
