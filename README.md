@@ -119,30 +119,21 @@ compared its ECO rows and passed its record check (18 of 18).
 ## Release 1.1
 
 The FEC decoder takes each soft bit as a sign and a 4-bit magnitude, so from
-release 1.1 each soft bit saturates to -15 to 15 (spec section 6). The RTL,
-model and scripts of the repository stay those of release 1.0, so that
-`make signoff` still builds and signs off 1.0. The change stands in `eco/`
-as patches (lane RTL, reference model and the directed case `saturation`)
-that `make eco-source` applies to a copy in `build/release_1_1/src`. The
-targets:
+release 1.1 each soft bit saturates to -15 to 15 (spec section 6). Release
+1.1 made the change as a functional ECO on release 1.0's routed database.
+Main now carries it in the RTL, the model and the test cases, with the
+directed case `saturation` among the bench runs, so the ECO's patches and
+targets were retired. Releases 1.0 and 1.1 are rebuilt from their own
+commits, each in a clean clone with the locked limits beside it:
 
-| Target                 | What it does                                                            |
-|------------------------|-------------------------------------------------------------------------|
-| `make eco-case-check`  | runs the saturation case on the 1.0 RTL (must fail) and the patched RTL (must pass) |
-| `make eco-build`       | builds release 1.0 where its database is missing, synthesizes the patched RTL, compares the registers, takes the changed cones into 1.0's final database, and runs the routed repair, fill, final and GDS stages |
-| `make eco-signoff`     | `signoff/cuitzeo_mnc_eco.toml` in the copy, and the own scripts on the ECO database |
-| `make eco-paths`       | worst setup and hold paths into the changed registers, before and after |
-| `make eco-views`, `make eco-views-check` | the views of the ECO database and their readback     |
-| `make release-1.1`     | all of the above after `make signoff`, then `--release` on the ECO configuration |
+| Release | Commit  | Command                          | What it builds                                       |
+|---------|---------|----------------------------------|------------------------------------------------------|
+| 1.0     | 8fa6cc6 | `make signoff NUM_CORES=8`       | 1.0 from synthesis to GDS, its sign-off and own scripts |
+| 1.1     | 8f2000e | `make release-1.1 NUM_CORES=8`   | 1.0 as above, the ECO with its sign-off, views and `--release` (about three hours) |
 
-The ECO configuration includes the same locked limits, takes release 1.0's
-final database as the start of its `[frozen]` table (ports, pins, pin order,
-outline, clock tree and placement kept, the 36 swept gates excepted) and
-sets its goals from the patch: 440 cells added, 36 removed, none moved, at
-most 1,575 nets rerouted. Its `files.synth` is the patched RTL's netlist, so
-equivalence proves the ECO netlist against the new RTL. Release notes are in
-`doc/release.rst`, and the records in `runs/eco-7.rst` and `runs/views-4.rst`.
-The new cells (red) sit by each lane's soft-bit registers:
+Release notes are in `doc/release.rst`, and the records in `runs/eco-7.rst`
+and `runs/views-4.rst`. The new cells of the ECO (red) sit by each lane's
+soft-bit registers:
 
 ![ECO cells](runs/eco_cells.png)
 
@@ -160,16 +151,16 @@ hold tables over the input transition, and the readback judges every load
 from 5 to 40 fF and three input transitions at SS, TT and FF within 3 ps.
 Release 1.0's views written by the repository today come from this writer.
 
-The views of release 1.1 are written by `make eco-views` in
-`build/release_1_1/build/eco/` under the same names, and `make
-eco-views-check` reads them back against the ECO database. In run eco-7 they
+The views of release 1.1 were written by `make eco-views` in the checkout
+of 8f2000e and read back against the ECO database. In run eco-7 they
 passed, with 115 figures at each corner and 1.6 ps at most from flat timing
-(run record views-4). The views are built, not committed. The integration
+(run record views-4). On main, `make views` and `make views-check` serve the
+flow's own final database. The views are built, not committed. The integration
 notes for the lane integrators are in `doc/integration.rst` (section 2.2
 gives each release's clock arrivals), and the ring register map is section
 3 of `doc/interface.rst`.
 
-| View                        | File in `build/flow/` (1.0), `build/release_1_1/build/eco/` (1.1) |
+| View                        | File in `build/flow/`                         |
 |-----------------------------|-----------------------------------------------|
 | Layout                      | `6_final.gds`                                 |
 | Abstract                    | `cuitzeo_mnc.lef`                             |
@@ -188,10 +179,7 @@ mutant checks on the RTL, synthesizes the block, takes it through floorplan,
 scan flop swap, power grid and global placement, checks the placed database
 (unconstrained endpoints, unmatched constraints, macro legality, supply
 connections, floorplan and scan targets) and runs `signoff run --early` on
-it. It then applies the patches of release 1.1 to a copy of the repository
-and runs the lock, design, bench, coverage and mutant checks of the ECO
-configuration on the patched RTL. `.ci/run` calls it. A clean clone took
-12 to 19 minutes on 8 threads, the longer figure beside another run.
+it. `.ci/run` calls it.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
@@ -199,8 +187,7 @@ SPEF: an abstract LEF, a Liberty model at SS, TT and FF with an early
 companion for hold analysis, and the SDC of each mode. `make views-check`
 reads the abstract back against the final DEF and times each model in a
 wrapper against flat timing of the block at each load and input
-transition (run records views-3, views-4). `make release-1.1` makes release
-1.1 as described above (about three hours on 8 threads).
+transition (run records views-3, views-4).
 
 ## Required tools
 
