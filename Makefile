@@ -32,8 +32,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         RTL_FILES="$(RTL_FILES)" \
         DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
-TIMED    := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
+# OpenROAD runs with address-space randomization off. optimize_mirroring
+# orders nets of equal wire length by heap address, so with randomization
+# the tree repair stage wrote a different database from the same input.
+NO_RANDOMIZE := setarch $(shell uname -m) --addr-no-randomize
+OPENROAD     := $(NO_RANDOMIZE) openroad -no_init -exit -threads $(NUM_CORES)
+TIMED        := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
 .PHONY: record-reports signoff own-checks all synth floorplan place cts route eco eco-test final gds images checks check-negative ci clean FORCE
 .DELETE_ON_ERROR:
@@ -96,7 +100,8 @@ $(eval $(call run_stage,2_2_scan,flow/scan_swap.tcl,,$(STAMP_DIR)/2_1_floorplan,
 $(eval $(call run_stage,2_3_tapcell,flow/tapcell.tcl,,$(STAMP_DIR)/2_2_scan,$(FLOW_DIR)/2_2_scan.odb))
 $(eval $(call run_stage,2_4_pdn,flow/pdn.tcl,,$(STAMP_DIR)/2_3_tapcell,$(FLOW_DIR)/2_3_tapcell.odb))
 $(eval $(call run_stage,3_1_global_place,flow/global_place.tcl,,$(STAMP_DIR)/2_4_pdn,$(FLOW_DIR)/2_4_pdn.odb))
-$(eval $(call run_stage,3_2_repair,flow/repair_place.tcl,,$(STAMP_DIR)/3_1_global_place,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call run_stage,3_1b_spare_cells,flow/spare_cells.tcl,,$(STAMP_DIR)/3_1_global_place,$(FLOW_DIR)/3_1_global_place.odb))
+$(eval $(call run_stage,3_2_repair,flow/repair_place.tcl,,$(STAMP_DIR)/3_1b_spare_cells,$(FLOW_DIR)/3_1b_spare_cells.odb))
 $(eval $(call run_stage,3_3_detail_place,flow/detail_place.tcl,flow/report_place.tcl,$(STAMP_DIR)/3_2_repair,$(FLOW_DIR)/3_2_repair.odb))
 
 floorplan: $(FLOW_DIR)/2_4_pdn.odb
@@ -122,7 +127,7 @@ $(eval $(call run_stage,6_final,flow/final.tcl,$(TREE_COMMON),$(STAMP_DIR)/6_1_f
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 	@test -f $@
 
-$(REPORT_DIR)/scan_chains.txt: $(FLOW_DIR)/3_4_scan_stitch.odb
+$(REPORT_DIR)/scan_chains.txt: $(FLOW_DIR)/4_1_cts.odb
 	@test -f $@
 
 PYTHON_EXE    ?= python3
@@ -196,6 +201,8 @@ checks: place
 	  $(OPENROAD) -log $(LOG_DIR)/check_placed_shift.log scripts/check_placed.tcl
 	BUILD_DIR=$(FLOW_DIR) $(TIMED) $(LOG_DIR)/checks.time \
 	  $(OPENROAD) -log $(LOG_DIR)/check_targets.log scripts/check_targets.tcl
+	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(FLOW_DIR)/3_3_detail_place.odb $(TIMED) $(LOG_DIR)/checks.time \
+	  $(OPENROAD) -log $(LOG_DIR)/check_spares.log scripts/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -203,10 +210,10 @@ checks: place
 
 SIGNOFF_CONFIG := signoff/cuitzeo_mnc.toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
-CI_DB          := $(FLOW_DIR)/3_1_global_place.odb
+CI_DB          := $(FLOW_DIR)/3_1b_spare_cells.odb
 
-# CI stops at global placement to stay near 20 minutes. Its own checks and
-# the early sign-off run read that database.
+# CI stops after global placement and the spare cells to stay near 20
+# minutes. Its own checks and the early sign-off run read that database.
 ci: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=func \
@@ -215,6 +222,8 @@ ci: $(CI_DB)
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_placed_shift.log scripts/check_placed.tcl
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) \
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_targets.log scripts/check_targets.tcl
+	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) \
+	  $(OPENROAD) -log $(LOG_DIR)/ci_check_spares.log scripts/check_spares.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB)
 
 # Each check must fail on a database or SDC spoiled on purpose
@@ -237,6 +246,8 @@ FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS   ?= $(REPORT_DIR)/scan_chains.txt
 RESET_NETLIST ?= $(FLOW_DIR)/1_synth.v
 RESET_FINAL   ?=
+HOLD_SPEF     ?= $(BUILD)/signoff/cuitzeo_mnc/parasitics/FF.spef
+HOLD_LIMIT    ?= 1150
 
 own-checks:
 	mkdir -p $(OWN_DIR)
@@ -251,6 +262,12 @@ own-checks:
 	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/signoff/layout_targets.tcl || status=1; \
 	python3 scripts/signoff/clock_targets.py --work $(OWN_DIR)/clock_targets --db $(FINAL_DB) \
 	  --jobs 3 || status=1; \
+	mkdir -p $(OWN_DIR)/hold_buffers; \
+	BUILD_DIR=$(OWN_DIR)/hold_buffers HOLD_DB=$(FINAL_DB) HOLD_SPEF=$(HOLD_SPEF) HOLD_LIMIT=$(HOLD_LIMIT) \
+	  openroad -no_init -exit -threads 1 scripts/count_hold_buffers.tcl \
+	  | tee $(OWN_DIR)/hold_buffers/summary.txt | grep '^HOLDBUF\|^CHECK'; \
+	grep -q '^CHECK hold_buffers: PASS' $(OWN_DIR)/hold_buffers/summary.txt || status=1; \
+	CHECK_DB=$(FINAL_DB) openroad -no_init -exit -threads 1 scripts/check_spares.tcl || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -296,3 +313,35 @@ record-reports:
 	grep -h '^TREE\|^PATH\|^PORT\|^CLOCK' $(RECORD_DIR)/*.log | tee $(RECORD_DIR)/summary.txt; \
 	exit $$status
 
+
+# ----------------------------------------------------------------------------
+# Release
+# ----------------------------------------------------------------------------
+
+# The whole release in one run: the build and its sign-off with the own
+# scripts, the views and their readback, the abstract's pins against release
+# 1.1's, the figures of the run record, and the release bars. Every step
+# runs, and the target fails if any of them did.
+PINS_REFERENCE := runs/pins_1_1.tsv
+
+.PHONY: release pins-check power-breakdown
+
+# Sign-off's power by group, kind and unit, with the hold buffers' share
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/cuitzeo_mnc --def $(FLOW_DIR)/6_final.def \
+	  --limits signoff/cuitzeo_mnc.limits.toml --tsv $(REPORT_DIR)/power_breakdown.tsv \
+	  | tee $(REPORT_DIR)/power_breakdown.txt
+
+pins-check: $(VIEW_LEF)
+	python3 scripts/lef_pins.py $(VIEW_LEF) --reference $(PINS_REFERENCE)
+
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory -j3 views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory pins-check || status=1; \
+	$(MAKE) --no-print-directory record-reports || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=1; \
+	exit $$status

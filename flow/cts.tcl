@@ -39,12 +39,16 @@ foreach inst [$block getInsts] {
 # Trees
 # ----------------------------------------------------------------------------
 
+# Dummy loads balanced the branches' capacitance, and their input pins cost
+# about 1 mW of clock switching on the workload. The leaf balance below does
+# the balancing with the same skew without them.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 dict for {clock_pin net} $macro_clocks {
@@ -275,28 +279,110 @@ dict for {clock fraction} $leaf_balance_percentile {
 # Port register balance
 # ----------------------------------------------------------------------------
 
-# Registers on the stream ports that are still early against the mean get
-# their own delay buffer
-set port_registers [concat \
-  [registers_from {eq_data[*] eq_valid eq_block_start}] \
-  [registers_from fec_stall] \
-  [registers_to {fec_soft[*] fec_valid fec_block_start}]]
+# Every register at a data, reset or scan port is held near the mean arrival.
+# An early one gets its own delay buffer. A late one is taken off its leaf
+# buffer onto that buffer's input net, which makes it early by about one
+# buffer delay, and the next round delays it back to the mean.
+set port_registers [port_registers clk]
+puts "cts: [llength $port_registers] clk port registers"
+
+proc leaf_bypass {clock_pin} {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set driver [leaf_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  return 1
+}
 
 for {set round 0} {$round < $port_balance_rounds} {incr round} {
   set arrivals [register_arrivals clk ss]
   set average  [mean [dict values $arrivals]]
   set early [dict create]
+  set late 0
+  set late {}
   foreach register $port_registers {
     if {![dict exists $arrivals $register]} continue
-    if {[dict get $arrivals $register] - $average < -$port_balance_target} {
-      set clock_pin [sta::find_pin $register/CLK]
+    set offset [expr {[dict get $arrivals $register] - $average}]
+    set clock_pin [sta::find_pin $register/CLK]
+    if {$offset < -$port_balance_target} {
       dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    } elseif {$offset > $port_balance_target} {
+      lappend late $clock_pin
     }
   }
-  puts "cts: port round $round, [llength [concat {*}[dict values $early]]] port registers early"
-  if {![dict size $early]} break
-  delay_clock_pins $early port_delay_$round
+  puts "cts: port round $round, [llength [concat {*}[dict values $early]]] port registers early, [llength $late] late"
+  if {[dict size $early]} {
+    delay_clock_pins $early port_delay_$round
+  } elseif {[llength $late]} {
+    set moved 0
+    foreach clock_pin $late {
+      incr moved [leaf_bypass $clock_pin]
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+  } else {
+    break
+  }
 }
+
+# ----------------------------------------------------------------------------
+# Scan chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Chains were stitched by location before the tree existed, so most scan
+# links join two leaves whose arrivals differ by more than the flop's own
+# clock-to-output margin, and each such link took a hold buffer. Each chain
+# keeps its flops and its two ends, and its inner flops are regrouped by leaf
+# net in the order the leaves first appear, keeping the stitched order
+# within a leaf.
+set scan_input_of [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set scan_input_of [[[$inst findITerm SI] getNet] getName] $inst
+  }
+}
+
+set chain_list [open $::report_dir/scan_chains.txt w]
+puts $chain_list [format "# %-4s %-6s %s" chain order instance]
+set leaf_groups 0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  while {[dict exists $scan_input_of [$net getName]]} {
+    set inst [dict get $scan_input_of [$net getName]]
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $order] < 2} {
+    error "cts: scan chain $chain traced to [llength $order] flops"
+  }
+
+  set groups [dict create]
+  foreach inst [lrange $order 1 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  incr leaf_groups [dict size $groups]
+  set order [list [lindex $order 0] {*}[concat {*}[dict values $groups]] [lindex $order end]]
+
+  set previous [[[lindex $order 0] findITerm QN] getNet]
+  foreach inst [lrange $order 1 end] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set position 0
+  foreach inst $order {
+    puts $chain_list [format "%-6d %-6d %s" $chain $position [$inst getName]]
+    incr position
+  }
+}
+close $chain_list
+puts "cts: $chain chains regrouped into $leaf_groups leaf groups"
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -13,6 +13,10 @@ read_tree_constraints
 foreach corner {ss ff} {
   read_spef -corner $corner $::build_dir/5_3_eco_before.spef
 }
+read_tree_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $::build_dir/5_3_eco_before.spef
+}
 set block [ord::get_db_block]
 set cells_before [cell_snapshot $block]
 set nets_before [net_snapshot $block]

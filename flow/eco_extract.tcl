@@ -96,6 +96,10 @@ write_spef $::build_dir/$name.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::build_dir/$name.spef
 }
+read_tree_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $::build_dir/$name.spef
+}
 
 dict set figures setup_ss [format %.2f [sta::worst_slack -corner ss -max]]
 dict set figures setup_tns_ss [format %.2f [sta::total_negative_slack -corner ss -max]]

@@ -53,6 +53,10 @@ write_spef $::build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $::build_dir/6_final.spef
 }
+read_tree_constraints
+foreach corner {ss ff} {
+  read_spef -corner $corner $::build_dir/6_final.spef
+}
 
 report_clock_skew -setup
 report_clock_skew -hold

@@ -30,10 +30,12 @@ global_route -congestion_iterations $route_congestion_iterations \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_tree_constraints
+tighten_input_hold
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 # Hold buffers lengthen some setup paths, so setup is repaired once more
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization
@@ -48,6 +50,8 @@ global_connect
 
 write_stage 5_1_global_route
 
+estimate_parasitics -global_routing
+read_tree_constraints
 estimate_parasitics -global_routing
 report_stage 5_1_global_route {ss ff}
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \

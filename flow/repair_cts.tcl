@@ -10,6 +10,8 @@ source flow/report_stage.tcl
 
 read_stage 4_1_cts {ss ff}
 read_tree_constraints
+estimate_parasitics -placement
+read_tree_constraints
 tighten_input_hold
 estimate_parasitics -placement
 
@@ -20,8 +22,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 # Hold buffers lengthen some setup paths, so setup is repaired once more
 repair_timing -setup -setup_margin $tree_setup_margin -max_utilization $max_utilization

@@ -6,7 +6,7 @@
 source flow/load.tcl
 source flow/settings.tcl
 
-read_stage 3_1_global_place ss
+read_stage 3_1b_spare_cells ss
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]

@@ -71,6 +71,30 @@ proc registers_to {ports} {
   return [lsort -unique $names]
 }
 
+# Registers of one clock at any data port, the reset and scan ports included.
+# scan_en and test_mode are held constant in every mode, so they are left out.
+proc port_registers {clock} {
+  set inputs {}
+  foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name ni {clk ring_clk scan_en test_mode}} {
+      lappend inputs $name
+    }
+  }
+  set outputs [lmap port [get_ports * -filter "direction == output"] {get_full_name $port}]
+  set clocked [dict create]
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    dict set clocked [get_full_name $cell] 1
+  }
+  set names {}
+  foreach name [concat [registers_from $inputs] [registers_to $outputs]] {
+    if {[dict exists $clocked $name]} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
 # ----------------------------------------------------------------------------
 # Stage report
 # ----------------------------------------------------------------------------
@@ -119,7 +143,11 @@ proc report_stage {name corners} {
       clk      [dict create \
                   input_register  [registers_from {eq_data[*] eq_valid eq_block_start}] \
                   stall_register  [registers_from fec_stall] \
-                  output_register [registers_to {fec_soft[*] fec_valid fec_block_start}]] \
+                  output_register [registers_to {fec_soft[*] fec_valid fec_block_start}] \
+                  reset_register  [registers_from rst_n] \
+                  scan_in_register  [registers_from {scan_in[*]}] \
+                  scan_out_register [registers_to {scan_out[*]}] \
+                  all_port_register [port_registers clk]] \
       ring_clk [dict create \
                   ring_input      [registers_from {ring_in_data[*] ring_in_frame}] \
                   ring_output     [registers_to {ring_out_data[*] ring_out_frame}]]]

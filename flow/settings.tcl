@@ -74,6 +74,37 @@ set tie_separation      5
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group sits in each tile of a square grid centred on the core. A tile
+# that is mostly macro gets none, since its neighbours reach its rows.
+set spare_prefix          spare
+set spare_pitch           19.44
+set spare_min_row_share   0.25
+set spare_reach           25
+
+# Function, cell, tie level and row offset from the group's centre row. The
+# library has no MUX2, so AO22x1 stands in for one, with the group's
+# inverter on the select. Inputs are tied at the level at which the cell
+# leaks least in the LVT TT Liberty. The flop's clock and data are held low.
+set spare_cells {
+  dff      DFFHQNx1_ASAP7_75t_L  low   1
+  xor2     XOR2x1_ASAP7_75t_L    high  1
+  ao22     AO22x1_ASAP7_75t_L    high  1
+  tiehi    TIEHIx1_ASAP7_75t_L   -     0
+  tielo    TIELOx1_ASAP7_75t_L   -     0
+  nand2    NAND2x1_ASAP7_75t_L   low   0
+  nor2     NOR2x1_ASAP7_75t_L    high  0
+  aoi21    AOI21x1_ASAP7_75t_L   high  0
+  oai21    OAI21x1_ASAP7_75t_L   low   0
+  inv_x1   INVx1_ASAP7_75t_L     high  -1
+  inv_x4   INVx4_ASAP7_75t_L     high  -1
+  buf_x2   BUFx2_ASAP7_75t_L     low   -1
+  buf_x4   BUFx4_ASAP7_75t_L     low   -1
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -108,7 +139,7 @@ set port_skew_limit             30
 set leaf_balance_rounds         4
 set leaf_balance_percentile     {clk 0.5 ring_clk 0.9}
 set leaf_balance_tolerance      15
-set port_balance_rounds         3
+set port_balance_rounds         4
 set port_balance_target         15
 set clock_delay_buffer          BUFx4_ASAP7_75t_L
 
@@ -123,11 +154,17 @@ set gate_slew_limit             150
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
-# Margins on the estimates cover the change to extracted parasitics. With no
-# setup margin and 10 ps of hold margin, the first routed run ended 10 ps
-# short of setup at SS and 7 ps short of hold at FF.
+# Margins on the estimates cover the change to extracted parasitics. From
+# the tree repair estimate to sign-off, hold slack at FF fell by more than
+# 13 ps on 1% of the data endpoints and by more than 10 ps on 1% of the scan
+# inputs, and by 5 ps or less on 95% of both (run route-8). The margins below
+# leave those few to the global route stage, which repairs on routed
+# estimates, and to the routed repair stage.
 set tree_setup_margin           10
-set hold_margin                 20
+set hold_margin                 10
+set scan_hold_margin            5
+set hold_repair_rounds          6
+set hold_buffer_cell            HB4xp67_ASAP7_75t_R
 set hold_buffer_percent         25
 set port_hold_margin            10
 

@@ -52,6 +52,8 @@ expect_failure targets_plain_flop "are not scan flops" \
   env CHECK_DB=$WORK/plain_flop.odb $OPENROAD scripts/check_targets.tcl
 expect_failure targets_pin_side "is not on the west edge" \
   env CHECK_DB=$WORK/pin_side.odb $OPENROAD scripts/check_targets.tcl
+expect_failure spares_missing "holds no spare group" \
+  env CHECK_DB=$BUILD_DIR/3_1_global_place.odb $OPENROAD scripts/check_spares.tcl
 
 # ----------------------------------------------------------------------------
 # Spoiled constraints

@@ -48,11 +48,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 # held at 1, so the registers behind them show as unclocked there. Shift-mode
 # endpoints are therefore judged by signoff's early run and only counted here.
 # Scan inputs left open for the chain stitching have no net and are counted
-# apart, since they are no endpoints yet.
+# apart, since they are no endpoints yet, and so are the clock pins of spare
+# flops, which a tie cell holds low.
 set ::clock_tree_built 0
 read_sdc $sdc
 set problems [sta::check_timing_cmd 0 0 0 1 1 0 0]
 set open_scan_inputs 0
+set spare_clock_pins 0
 set count 0
 foreach problem $problems {
   set objects {}
@@ -60,6 +62,9 @@ foreach problem $problems {
     set pin [sta::find_pin $object]
     if {$pin ne "NULL" && [get_property $pin lib_pin_name] eq "SI" && [$pin net] eq "NULL"} {
       incr open_scan_inputs
+    } elseif {$pin ne "NULL" && [get_property $pin lib_pin_name] eq "CLK" &&
+              [regexp "^${spare_prefix}_r\\d+_c\\d+_" [get_full_name [$pin instance]]]} {
+      incr spare_clock_pins
     } else {
       lappend objects $object
     }
@@ -73,7 +78,7 @@ foreach problem $problems {
     fail "$sdc: [llength $objects] endpoints unclocked or unconstrained, e.g. $examples"
   }
 }
-puts "$sdc: $count unclocked or unconstrained endpoints, $open_scan_inputs open scan inputs"
+puts "$sdc: $count unclocked or unconstrained endpoints, $open_scan_inputs open scan inputs, $spare_clock_pins spare flop clock pins"
 
 # ----------------------------------------------------------------------------
 # Macro placement

@@ -289,11 +289,19 @@ foreach pin [get_fanout -from [get_ports scan_en] -flat] {
   }
 }
 
+# Spare flops stay out of the chains and are checked by check_spares.tcl
 set flops 0
+set spare_flops 0
 set plain_flops {}
 set loose_enables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp "^${spare_prefix}_r\\d+_c\\d+_" [$inst getName]]} {
+    if {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend plain_flops "[$inst getName] ($master)"
   } elseif {[regexp {^(SDF|ICG)} $master]} {
@@ -305,7 +313,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan flops $flops"
+puts "scan flops $flops, spare flops $spare_flops"
 check {$flops > 0} "the design holds no scan flop"
 check {[llength $plain_flops] == 0} "[llength $plain_flops] flops are not scan flops, e.g. [lrange $plain_flops 0 4]"
 check {[llength $loose_enables] == 0} "[llength $loose_enables] scan or test enables are not driven from scan_en, e.g. [lrange $loose_enables 0 4]"

@@ -36,16 +36,41 @@ proc register_clock_pins {pins data_pins} {
   return [lsort -unique $clock_pins]
 }
 
-set input_clock_pins [register_clock_pins \
-  [get_fanout -from [get_ports {eq_data[*] eq_valid eq_block_start}] -endpoints_only -flat] {D}]
-set output_clock_pins {}
-foreach pin [get_fanin -to [get_ports {fec_soft[*] fec_valid fec_block_start}] -startpoints_only -flat] {
-  set inst [get_cells -of_objects $pin -quiet]
-  if {$inst ne "" && [regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
-    lappend output_clock_pins $pin
+# Registers of clk at every data, reset and scan port, by group. scan_en and
+# test_mode are held constant in every mode and have no port register.
+proc input_group {ports} {
+  set pins {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+      lappend pins [get_pins -of_objects $inst -filter "is_clock"]
+    }
   }
+  return [lsort -unique $pins]
 }
-set output_clock_pins [lsort -unique $output_clock_pins]
+
+proc output_group {ports} {
+  set pins {}
+  foreach pin [get_fanin -to [get_ports $ports] -startpoints_only -flat] {
+    set inst [get_cells -of_objects $pin -quiet]
+    if {$inst ne "" && [regexp {^(SDF|DFF)} [get_property $inst ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# test_mode selects the reset bypass, so it is held low while the groups are
+# found, as every mode holds it
+set_case_analysis 0 [get_ports test_mode]
+set port_groups [dict create \
+  stream_input  [input_group {eq_data[*] eq_valid eq_block_start}] \
+  stall_input   [input_group fec_stall] \
+  reset_input   [input_group rst_n] \
+  scan_input    [input_group {scan_in[*]}] \
+  stream_output [output_group {fec_soft[*] fec_valid fec_block_start}] \
+  scan_output   [output_group {scan_out[*]}]]
+unset_case_analysis [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -89,11 +114,20 @@ if {[llength $corner_files] == 1} {
 # Clock arrival at the port registers
 # ----------------------------------------------------------------------------
 
-foreach group {input output} {
-  set pins [set ${group}_clock_pins]
+# The ends of the ring's scan chain are clocked by ring_clk, whose port
+# registers have a bound of their own, so they are counted and left out
+set group_arrivals [dict create]
+set unique_arrivals [dict create]
+dict for {group pins} $port_groups {
   set arrivals {}
   set unclocked {}
+  set other_clock 0
   foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && "clk" ni [lmap clock $clocks {get_full_name $clock}]} {
+      incr other_clock
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       lappend arrivals [list $arrival [get_full_name $pin]]
@@ -101,41 +135,59 @@ foreach group {input output} {
       lappend unclocked [get_full_name $pin]
     }
   }
-  set ${group}_arrivals $arrivals
-  result registers $group "[llength $pins], [llength $unclocked] without a clock arrival"
+  dict set group_arrivals $group $arrivals
+  foreach entry $arrivals {
+    dict set unique_arrivals [lindex $entry 1] [lindex $entry 0]
+  }
+  result registers $group "[llength $pins], [llength $unclocked] without a clock arrival, $other_clock on another clock"
   if {[llength $unclocked]} {
-    result miss "no clock arrives at [llength $unclocked] $group port registers, e.g. [lindex $unclocked 0]"
+    result miss "no clock arrives at [llength $unclocked] $group registers, e.g. [lindex $unclocked 0]"
+  }
+  if {[llength $arrivals] == 0 && $group ne "scan_output"} {
+    result error "no $group register on clk"
   }
 }
 
-set all_arrivals [concat $input_arrivals $output_arrivals]
-if {[llength $input_arrivals] == 0 || [llength $output_arrivals] == 0} {
-  result error "no clock arrival to compare: [llength $input_arrivals] input and [llength $output_arrivals] output port registers are clocked"
+# A register at two ports, such as a scan-input register that samples a
+# data port, is counted once
+set all_arrivals [lmap {pin arrival} $unique_arrivals {list $arrival $pin}]
+
+# The mean is taken over every flop on clk
+set flop_arrivals {}
+foreach cell [all_registers -clock clk -edge_triggered] {
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+  set arrival [get_property [get_pins -of_objects $cell -filter "is_clock"] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+    lappend flop_arrivals $arrival
+  }
+}
+
+if {[llength $all_arrivals] == 0 || [llength $flop_arrivals] == 0} {
+  result error "no port register or no flop on clk with a clock arrival"
 } else {
-  set total 0.0
+  set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / double([llength $flop_arrivals])}]
+
+  dict for {group values} $group_arrivals {
+    if {![llength $values]} continue
+    set values [lsort -real -index 0 $values]
+    result arrival $group [format "%d registers, min %.1f max %.1f ps" \
+      [llength $values] [lindex $values 0 0] [lindex $values end 0]]
+  }
+
+  set over 0
   foreach entry $all_arrivals {
-    set total [expr {$total + [lindex $entry 0]}]
-  }
-  set mean [expr {$total / [llength $all_arrivals]}]
-
-  foreach group {input output} {
-    set values [lsort -real -index 0 [set ${group}_arrivals]]
-    set sum 0.0
-    foreach entry $values {
-      set sum [expr {$sum + [lindex $entry 0]}]
+    if {abs([lindex $entry 0] - $mean) > $skew_limit} {
+      incr over
     }
-    set low  [lindex $values 0]
-    set high [lindex $values end]
-    result arrival $group [format "min %.1f max %.1f mean %.1f ps" \
-      [lindex $low 0] [lindex $high 0] [expr {$sum / [llength $values]}]]
   }
-
   set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $all_arrivals {
     list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]
   }]] 0]
-  result skew [format "mean %.1f ps, worst %.1f ps from it at %s" $mean [lindex $worst 0] [lindex $worst 1]]
-  if {[lindex $worst 0] > $skew_limit} {
-    result miss [format "port register %s is %.1f ps from the mean arrival" [lindex $worst 1] [lindex $worst 0]]
+  result skew [format "mean %.1f ps over %d flops, %d port registers, worst %.1f ps from it at %s" \
+    $mean [llength $flop_arrivals] [llength $all_arrivals] [lindex $worst 0] [lindex $worst 1]]
+  if {$over} {
+    result miss [format "%d port registers beyond %.0f ps of the mean, worst %s at %.1f ps" \
+      $over $skew_limit [lindex $worst 1] [lindex $worst 0]]
   }
 }
 
