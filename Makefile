@@ -345,3 +345,15 @@ release:
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/signoff/release || status=1; \
 	exit $$status
+
+# The tree repair stage run three times from the flow's own tree database
+REPEAT_STAGE ?= 4_2_repair_cts
+REPEAT_RUNS  ?= 3
+
+.PHONY: repeat-check
+
+repeat-check: $(FLOW_DIR)/4_1_cts.odb
+	REPEAT_STAGE=$(REPEAT_STAGE) REPEAT_SCRIPT=flow/repair_cts.tcl REPEAT_INPUT=$(FLOW_DIR)/4_1_cts.odb \
+	  REPEAT_RUNS=$(REPEAT_RUNS) REPEAT_DIR=$(BUILD)/repeat REPEAT_OPENROAD="$(OPENROAD)" \
+	  scripts/repeat_stage.sh | tee $(BUILD)/repeat.txt
+	grep -q '^CHECK repeat: PASS' $(BUILD)/repeat.txt

@@ -685,3 +685,38 @@ cuitzeo_mnc_ff_early.lib  early companion at FF, read with ``read_liberty -min``
 cuitzeo_mnc_func.sdc      constraints of func mode
 cuitzeo_mnc_shift.sdc     constraints of shift mode
 ========================= ============================================================
+
+10. Spare cells
+===============
+
+From release 1.2 the block holds spare cell groups for metal-only changes.
+Each group is placed after global placement, in one tile of a 19.44 um grid
+centred on the core, and a tile that is mostly macro gets none. Every
+register lies within 25 um of a group centre. The groups are placed FIRM
+and marked dont_touch, so scan stitching, the clock tree, timing repair,
+resizing and fill leave them alone, and the spare flop is on no chain and no
+clock tree. Every input is tied to the group's TIEHI or TIELO cell, at the
+level at which the cell leaks least, and every output is left open. The
+flop's clock and data are tied low. The library has no MUX2, so an AO22 with
+the group's inverter on the select serves as one.
+
+A metal-only change uses a group as follows:
+
+1. Pick the nearest group with the functions needed. ``scripts/check_spares.tcl``
+   lists the largest distance from a register to its nearest group.
+2. Clear dont_touch on the spare cells and their tie nets. The database
+   refuses any connect or disconnect on a dont_touch cell or net.
+3. Disconnect the spare inputs from the tie nets and connect them, and the
+   spare outputs, to the nets of the change. Keep the unused cells of the
+   group tied.
+4. Destroy the wires of every touched net, route them incrementally, and
+   keep every base layer and the other nets' masks unchanged.
+5. Run the block's sign-off, and the project's own scripts, on the changed
+   database. ``scripts/check_spares.tcl`` judges spares in their unused state,
+   so a group that an ECO uses is expected to fail it and must be named in
+   the change's record.
+
+The spares are LVT cells, so a change of threshold voltage on a spare is not
+a metal-only change.
+
+.. include:: spare_groups.rst

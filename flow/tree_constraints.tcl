@@ -35,16 +35,23 @@ proc tighten_input_hold {} {
 #
 # The hold cell is a delay cell, which gives about 2.6 times the delay of
 # BUFx2 for 1.4 times its area. It is freed from the dont-use list for the
-# hold repair alone.
+# hold repair alone. It is too weak for a long net with several loads, such
+# as the fec_stall input to its four registers, so the endpoints it leaves
+# are repaired once more with the resizer's own buffer.
 proc repair_hold {} {
   set hold_cells [get_lib_cells */$::hold_buffer_cell]
-  unset_dont_use $hold_cells
   set scan_inputs [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_inputs
-  repair_hold_rounds $::hold_margin
+  repair_hold_cells $::hold_margin $hold_cells
   unset_path_exceptions -hold -to $scan_inputs
-  repair_hold_rounds $::scan_hold_margin
+  repair_hold_cells $::scan_hold_margin $hold_cells
+}
+
+proc repair_hold_cells {margin hold_cells} {
+  unset_dont_use $hold_cells
+  repair_hold_rounds $margin
   set_dont_use $hold_cells
+  repair_hold_rounds $margin
 }
 
 # The resizer ends its hold loop after a pass in which it took a buffer back
