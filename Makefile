@@ -32,9 +32,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         RTL_FILES="$(RTL_FILES)" \
         DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-# OpenROAD runs with address-space randomization off. optimize_mirroring
-# orders nets of equal wire length by heap address, so with randomization
-# the tree repair stage wrote a different database from the same input.
+# OpenROAD runs with address-space randomization off, because
+# optimize_mirroring breaks ties between nets of equal length by heap
+# address
 NO_RANDOMIZE := setarch $(shell uname -m) --addr-no-randomize
 OPENROAD     := $(NO_RANDOMIZE) openroad -no_init -exit -threads $(NUM_CORES)
 TIMED        := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o

@@ -8,6 +8,11 @@ source flow/settings.tcl
 source flow/tree_constraints.tcl
 source flow/report_stage.tcl
 
+# The stage runs on one thread. optimize_mirroring breaks ties between nets
+# of equal length by heap address, and with several threads the repair
+# commands leave the new nets at different addresses on every run.
+set_thread_count 1
+
 read_stage 4_1_cts {ss ff}
 read_tree_constraints
 estimate_parasitics -placement
