@@ -70,8 +70,9 @@ set last_gap [expr {[llength $gaps] ? [lindex $gaps end] : -1}]
 # Loads reached through each hold buffer
 # ----------------------------------------------------------------------------
 
+# The routed repair stage names its own hold buffers eco_hold_<N>
 proc hold_buffer {cell} {
-  return [regexp {^hold[0-9]+$} [get_full_name $cell]]
+  return [regexp {^(hold|eco_hold_)[0-9]+$} [get_full_name $cell]]
 }
 
 # Pins past the hold buffers below a cell, and "port" for an output port
@@ -99,7 +100,13 @@ proc end_loads {cell} {
 }
 
 set end_loads {}
-set hold_cells [get_cells -quiet hold*]
+set hold_cells [concat [get_cells -quiet hold*] [get_cells -quiet eco_hold_*]]
+set routed_hold 0
+foreach cell $hold_cells {
+  if {[string match eco_hold_* [get_full_name $cell]] && [hold_buffer $cell]} {
+    incr routed_hold
+  }
+}
 set scan_pins {}
 
 # A chain starts at a hold buffer whose driver is not one
@@ -225,7 +232,7 @@ foreach cell $hold_cells {
     set class si_func
   }
   dict incr instances $class
-  if {[string range $name 4 end] > $last_gap} {
+  if {[regexp {^hold([0-9]+)$} $name -> number] && $number > $last_gap} {
     dict incr counted $class
   }
 }
@@ -240,11 +247,12 @@ foreach class {si_shift si_func data} {
   incr total_instances [dict get $instances $class]
   incr total_counted   [dict get $counted $class]
 }
-if {$total_instances != [llength $hold_numbers]} {
-  fail "[llength $hold_numbers] hold instances in the database, $total_instances classed"
+if {$total_instances != [llength $hold_numbers] + $routed_hold} {
+  fail "[expr {[llength $hold_numbers] + $routed_hold}] hold instances in the database, $total_instances classed"
 }
 
-puts "HOLDBUF rule every instance named hold<N> counts once; only the resizer's hold repair makes them"
+puts "HOLDBUF rule every instance named hold<N> (the resizer's hold repair) or eco_hold_<N> (the routed repair stage) counts once"
+puts "HOLDBUF routed_repair instances=$routed_hold"
 puts "HOLDBUF log_rule the resizer's RSZ-0032 figure counts only the hold buffers numbered after the last gap"
 puts [format "HOLDBUF source database=%s spef=%s parasitics=%s corner=%s" \
   $database [expr {$spef eq "" ? "none" : $spef}] $parasitics $corner]
