@@ -357,3 +357,12 @@ repeat-check: $(FLOW_DIR)/4_1_cts.odb
 	  REPEAT_RUNS=$(REPEAT_RUNS) REPEAT_DIR=$(BUILD)/repeat REPEAT_OPENROAD="$(OPENROAD)" \
 	  scripts/repeat_stage.sh | tee $(BUILD)/repeat.txt
 	grep -q '^CHECK repeat: PASS' $(BUILD)/repeat.txt
+
+# Spare cell groups (red) over the routed design, for the run record
+CELL_LEFS := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+             '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef'
+
+$(BUILD)/spare_cells.png: $(FLOW_DIR)/6_final.def flow/cell_image.py flow/png_palette.py
+	$(PYTHON_EXE) flow/cell_image.py --def $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) \
+	  --pattern 'spare_*' --output $(REPORT_DIR)/spare_cells_full.png
+	python3 flow/png_palette.py $(REPORT_DIR)/spare_cells_full.png $@

@@ -11,7 +11,7 @@ script=${REPEAT_SCRIPT:?REPEAT_SCRIPT names the stage script}
 input=${REPEAT_INPUT:?REPEAT_INPUT names the input stage database}
 runs=${REPEAT_RUNS:-3}
 work=${REPEAT_DIR:?REPEAT_DIR names the work folder}
-openroad_command=${REPEAT_OPENROAD:?REPEAT_OPENROAD gives the flow's openroad command}
+openroad_command=${REPEAT_OPENROAD:?REPEAT_OPENROAD gives the openroad command of the flow}
 
 if [ ! -f "$input" ]; then
   echo "CHECK repeat: FAIL $input is missing"
