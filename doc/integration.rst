@@ -499,10 +499,14 @@ specification's assumption, and the drop figures rest on it.
 7. Scan
 =======
 
-Every flop is a scan flop, and the flops are stitched into 16 chains by
-location after placement. Chains 0 to 14 shift on ``clk`` and chain 15 on
-``ring_clk``, both at 200 MHz in shift mode. No chain ends on the first stage
-of a synchronizer. The table below gives the control pins in each mode.
+Every flop but the spare flops (section 10) is a scan flop, and the flops
+are stitched into 16 chains by location after placement. From release 1.2
+the inner flops of each chain are regrouped by clock leaf once the tree is
+built, so that most scan links join two flops of one leaf. Each chain keeps
+its flops, its first and its last flop. Chains 0 to 14 shift on ``clk`` and
+chain 15 on ``ring_clk``, both at 200 MHz in shift mode. No chain ends on
+the first stage of a synchronizer. The table below gives the control pins in
+each mode.
 
 ========== =========== ============= =====================================================
 Mode       scan_en     test_mode     Effect
@@ -514,7 +518,8 @@ shift      1           1             every flop takes its scan input, every cloc
 
 Because the chains are stitched after placement, their lengths and order
 change from run to run. The flow writes the order of every chain to
-``build/flow/reports/scan_chains.txt``. The table below gives the chain
+``build/flow/reports/scan_chains.txt`` once the tree stage has regrouped
+them. The table below gives the chain
 lengths of run route-5, as stitched in its final netlist.
 
 ======= ============================ ========== ============ ======================

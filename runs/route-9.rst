@@ -13,7 +13,7 @@ Run route-9
 Run route-9 is the baseline of release 1.2: release 1.1's function folded
 into the RTL (commit 2448d0e), taken through the unchanged flow of release
 1.1 by ``make signoff NUM_CORES=8`` and ``make record-reports`` in a clean
-clone with the locked limits beside it, from 00:59 to 03:50. Its figures
+clone with the locked limits beside it, from 00:59 to 03:32. Its figures
 are the "before" column of release 1.2.
 
 The table below gives each stage. The hold figures of the tree repair and
@@ -109,3 +109,34 @@ stage log's figure.
 Three quarters of the hold buffers serve scan inputs. The scan inputs are
 captured only in shift, and their clock path is the same in both modes, so
 their hold slack is the same in both and they are classed as shift.
+
+4. Paths and clocks
+===================
+
+The worst paths at SS and FF, from ``make record-reports`` on sign-off's
+parasitics::
+
+   PATH func ss setup 3.8 ps from u_stats.g_block_gate[1].finished[14]
+        to u_window.g_level[2].partial_sample[24]/D
+   PATH func ss hold 17.8 ps from fec_stall to u_control.stall_east_south/D
+   PATH func ff hold 3.3 ps from g_lane[11].u_lane.subtract_lsb[7]/QN
+        to u_config.config_threshold[25]/SI
+   PATH func ff hold 4.5 ps from u_copy_west.copy[29]/QN
+        to u_config.snap_capture[341]/SI
+   PORT func ss stall_input setup 27.0 ps at u_control.stall_west/D
+   PORT func ff stall_input hold 9.8 ps at u_control.stall_east_south/D
+
+The ``clk`` port registers lie from -19.2 to +24.5 ps of the mean arrival of
+371.3 ps at SS, the largest at ``u_control.stall_centre``. Sign-off reads
+24.5 ps there against its bar of 42.3 ps, and the 254 port registers include
+the scan-input and scan-output registers and ``u_core_reset.stage1``. The
+worst clock-pin slew at TT is 57.5 ps at a ring register, against 60 ps.
+IR drop is 1.52% on VDD and 1.21% on VSS.
+
+5. Own scripts
+==============
+
+The own scripts of ``make signoff`` passed: the four-state reset check on
+the RTL and the synthesized netlist, the scan shift through all 16 chains of
+the final netlist, the layout targets (SLVT 11.13%) and the clock targets
+of that commit, which judged only the stream port registers (11.2 ps).

@@ -141,8 +141,9 @@ foreach inst $macros {
   }
 }
 
-# Standard cells are legal, and on the rails, only after detailed placement
-set legalized [expr {![string match *global_place* [file tail $database]]}]
+# Standard cells are legal, and on the rails, only after detailed placement.
+# The spare cell stage places its groups on the global placement.
+set legalized [expr {![regexp {global_place|spare_cells} [file tail $database]]}]
 if {!$legalized} {
   puts "not checked: standard-cell legality and rail contact, which detailed placement gives"
 } elseif {[catch {check_placement -verbose} message]} {
