@@ -222,3 +222,135 @@ Release 1.1 adds these:
   run, whose checkout had no lock beside it.
 - The mutant that opens the history SRAM's clock gate on every valid cycle
   still survives the bench of release 1.1.
+
+5. Release 1.2
+==============
+
+5.1 Change
+----------
+
+Release 1.2 is a base-layer release with the function of release 1.1,
+rebuilt from the RTL, with less power and area, a flow that repeats, and
+spare cells. The outline, the pins and every target of the specification
+stay as they are. The saturation change of release 1.1 is now in the RTL,
+the model and the test cases (commit 2448d0e), the directed case
+``saturation`` is among the bench runs, and the ECO patches and targets of
+release 1.1 were retired. Releases 1.0 and 1.1 are rebuilt from their own
+commits (README).
+
+The baseline is run route-9: the folded RTL through the unchanged flow,
+signed off at 51.78 mW and 9,647.8 um2. Sign-off's breakdown puts 24.37 mW
+in the SRAMs (12.50 mW of it the specification's assumed macro power),
+9.45 mW in the clock network, 9.06 mW in the flops and 8.91 mW in the
+combinational cells. Its 10,842 hold buffers draw 1.05 mW and take 790 um2,
+and three quarters of them serve scan inputs.
+
+5.2 Changes and their causes
+----------------------------
+
+The table below lists the changes of run recovery-1, each with the cause it
+removes, found from the paths, the tree and the chain order of runs route-8
+and route-9.
+
+============================================ =================================================
+Change                                       Cause
+============================================ =================================================
+scan chains regrouped by clock leaf after    chains were stitched by location before the
+the tree                                     tree, so most scan links joined two leaves
+hold repaired to 10 ps on data paths and     one 20 ps margin; a scan link of one leaf has
+5 ps on scan inputs, in repeated calls       about 16 ps of slack of its own, and the
+                                             resizer ends its hold loop early
+HB4xp67 delay cell for hold repair           2.6 times the delay of BUFx2 for 1.4 times
+                                             its area
+SDC read again once parasitics exist         the port budgets' reference register was
+                                             chosen on the bare tree
+no dummy loads in the clock tree             691 dummy load cells on clock nets
+every ``clk`` port register balanced, late   the balance covered the stream ports and
+ones moved up one tree level                 early registers only
+54 spare cell groups after global placement  no spare cells
+tree repair stage on one thread, OpenROAD    optimize_mirroring breaks ties by heap
+without address-space randomization          address, which several threads make vary
+============================================ =================================================
+
+5.3 Run
+-------
+
+Run recovery-1 took commit 2f38771 through ``make release NUM_CORES=8`` in a
+clean clone. The table below compares its sign-off figures with the baseline
+and release 1.1. The power figures are sign-off's on the workload at TT,
+split by ``scripts/power_breakdown.py``.
+
+================================== ============ ============ ============
+Figure                             1.1 (eco-7)  route-9      recovery-1
+================================== ============ ============ ============
+power on the workload              51.80 mW     51.78 mW     50.08 mW
+clock network                      -            9.45 mW      8.58 mW
+flops                              -            9.06 mW      9.13 mW
+combinational cells                -            8.91 mW      8.01 mW
+SRAMs, 12.50 mW assumed included   -            24.37 mW     24.37 mW
+hold buffers                       -            10,842       1,063
+hold buffers' power                -            1.05 mW      0.14 mW
+cell area                          9,610.3 um2  9,647.8 um2  8,952.2 um2
+setup at SS, func                  +4.6 ps      +3.8 ps      +5.2 ps
+hold at FF                         +9.9 ps      +3.3 ps      -0.6 ps
+clk port registers from the mean   30.5 ps      24.5 ps      18.8 ps
+clock-pin slew at TT               42.2 ps      57.5 ps      48.5 ps
+IR drop, VDD and VSS               1.78, 1.34%  1.52, 1.21%  1.51, 1.15%
+================================== ============ ============ ============
+
+Each change gained as follows. The regrouped chains and the split hold
+margins cut the scan inputs that needed hold repair from 6,284 to 452, and
+the delay cell cut the buffers per repaired endpoint, so the hold buffers
+fell from 10,842 to 1,063 and their power from 1.05 to 0.14 mW. The tree
+without dummy loads took 0.87 mW off the clock network with the same skew.
+The chains grew from 18.3 to 24.1 mm, which cost about 0.08 mW in the flops'
+switching. The 702 spare cells draw 0.7 uW. Cell area fell 6.8% below
+release 1.1, mostly from the hold buffers (790 to about 100 um2).
+
+Power is 0.88 mW over the goal and hold misses by 0.6 ps at one register of
+the ``fec_stall`` input, so release 1.2 is not signed off. Both items are in
+the pending list. The SRAMs take 24.37 mW, half of it the specification's
+assumed figure, and the clock network, 8.58 mW, is the largest part that the
+flow sets; its leaves are BUFx12 throughout, and 390 BUFx4 delay buffers
+balance the early leaves.
+
+5.4 Repeatability
+-----------------
+
+``optimize_mirroring`` breaks ties between nets of equal length by heap
+address, and with several threads the repair commands leave new nets at
+different addresses on every run, so the tree repair stage mirrored a few
+cells differently from run to run. The stage now runs on one thread, and
+OpenROAD runs without address-space randomization. From the tree database
+of run recovery-1, three runs of ``scripts/repeat_stage.sh`` (707 to 791 s
+each) gave one database, the DEF hash b8f2a4ba9ce27509 with 66,187
+instances, which is also the candidate's own. A clean clone of commit
+1221c4a (the release run), whose flow files are those of 2f38771, gave the
+same databases of global placement, the tree and the tree repair.
+
+5.5 Known weaknesses
+--------------------
+
+The weaknesses of releases 1.0 and 1.1 stand, but for the repeatability of
+the tree repair stage and the port register at 30.5 ps. Release 1.2 adds
+these:
+
+- Power is 50.08 mW against the goal of 49.2 mW (pending).
+- Hold at FF misses by 0.6 ps from ``fec_stall`` to
+  ``u_control.stall_west`` in both modes (pending). In the hold check the
+  register's late clock arrival lies 40 ps after the early arrival at the
+  input's reference register, and the routed repair stage runs one round,
+  whose estimate of its new buffers' wires read the path as repaired.
+- The resizer keeps the buffer list of its first call in a session, so the
+  round with its own buffer after the delay-cell rounds adds nothing in the
+  same session. The global route stage, a new session, repaired the
+  ``fec_stall`` endpoints.
+- A database of the tree repair stage depends on the heap layout of the
+  OpenROAD build, so another build or machine can give another database,
+  repeatable in its turn.
+- The spares are LVT cells, so a change of threshold voltage on a spare is
+  not metal-only, and ``scripts/check_spares.tcl`` judges unused spares
+  only.
+- The hold-buffer classes split scan inputs by the mode of lower slack. The
+  clock path of a scan input is the same in both modes, so every scan-input
+  buffer is classed as shift.

@@ -546,10 +546,13 @@ read every chain back intact.
 9. Scan
 =======
 
-Every flop is a scan flop. The flops are stitched by location after placement
-into 16 chains, 0 to 14 on ``clk`` and 15 on ``ring_clk``. No chain ends on the
-first stage of a synchronizer. The RTL carries ``scan_in`` and ``scan_out`` with
-the outputs tied low until stitching.
+Every flop of the RTL is a scan flop. The flops are stitched by location after
+placement into 16 chains, 0 to 14 on ``clk`` and 15 on ``ring_clk``, and from
+release 1.2 the inner flops of each chain are regrouped by clock leaf once the
+tree is built. No chain ends on the first stage of a synchronizer. The RTL
+carries ``scan_in`` and ``scan_out`` with the outputs tied low until
+stitching. The spare flops of the layout (integration notes, section 10) are
+on no chain.
 
 10. Size
 ========

@@ -39,6 +39,8 @@ views-3      3          views of route-7      -         -         -         -   
 route-8      3          release run, 1.0      +4.6      0.0       +9.9      0          0      9,573
 eco-7        3          release run, ECO      +4.6      0.0       +9.9      -          0      9,610
 views-4      3          views of eco-7        -         -         -         -          -      -
+route-9      3          sign-off, 1.2 base    +3.8      0.0       +3.3      0          0      9,648
+recovery-1   3          sign-off, 1.2 try 1   +5.2      0.0       -0.6      0          0      8,952
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -60,3 +62,8 @@ release 1.1 (``make release-1.1`` from a clean clone at commit 8f2000e):
 release 1.0 rebuilt and signed off, the saturation ECO on that database with
 its own sign-off, and the views of the ECO database. Their records are in
 eco-7.rst and views-4.rst.
+
+Run route-9 is the baseline of release 1.2: the RTL with release 1.1's
+saturation folded in, through the unchanged flow, signed off. Run
+recovery-1 is the first attempt at release 1.2's power and area goals, with
+its plan and results in recovery-1.rst.

@@ -27,36 +27,46 @@ whole sign-off command and the project's own scripts. Release 1.1 is commit
 built it from a clean clone of that commit in one command: release 1.0 to
 GDS with its sign-off (SIGNOFF PASS, run route-8), the ECO with its own
 sign-off configuration (SIGNOFF PASS, and `--release` passed), the own
-scripts and the views. The table compares the specification's targets with
-those runs. Run records are in `runs/`, and `signoff/pending` is empty.
+scripts and the views.
 
-| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | Source          |
-|-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | sign-off        |
-| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | sign-off        |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | sign-off        |
-| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | clock_targets   |
-| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | sign-off clocks, path report (views-3, views-4) |
-| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | clock_targets   |
-| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | sign-off        |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | sign-off        |
-| Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | bench, workload |
-| Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | bench           |
-| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | bench, stalls   |
-| Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | bench, saturation |
-| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | layout_targets, frozen |
-| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | sign-off        |
-| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | place-3, sign-off |
-| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | layout_targets  |
-| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | sign-off        |
-| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | sign-off        |
-| DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | sign-off        |
-| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | sign-off        |
-| ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | sign-off frozen, goals |
-| ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | sign-off frozen, goals |
-| ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | sign-off frozen |
-| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | sign-off        |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | sign-off |
+Release 1.2, a base-layer release with 1.1's function and less power and
+area, is not signed off. Its first recovery run, recovery-1 at commit
+2f38771, met the area, hold-buffer and port-register goals, and missed the
+power goal (50.08 mW against 49.2 mW) and hold by 0.6 ps at one input
+register (section "Release 1.2" below). Both stand in `signoff/pending`,
+and releases 1.0 and 1.1 stand. The table compares the specification's
+targets with those runs. Run records are in `runs/`.
+
+| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run recovery-1, commit 2f38771 (not signed off) | Source          |
+|-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------------------------------|-----------------|
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +5.2 ps (met) | sign-off        |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +32.2 ps (met) | sign-off        |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | -0.6 ps at FF, one `fec_stall` register (missed, pending) | sign-off        |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | +226.0 ps (met) | clock_targets   |
+| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | all 254, scan and reset registers included, within 18.8 ps (met) | sign-off clocks, path report (views-3, views-4) |
+| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | 23.8 ps (met) | clock_targets   |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | 48.5 ps (met) | sign-off        |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | 299 ps, 12.7 fF (met) | sign-off        |
+| Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | 12 (met) | bench, workload |
+| Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | 454 in every run (met) | bench           |
+| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | 0 mismatches (met) | bench, stalls   |
+| Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | -15 to 15; saturation case among the bench runs (met) | bench, saturation |
+| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | core 129.6 x 194.4 um; the 279 pins of the abstract equal 1.1's (met) | layout_targets, frozen |
+| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | 26,334 um2 (met) | sign-off        |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | 53.1% start (floorplan unchanged), 58.4% routed | place-3, sign-off |
+| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | 12.11% (met) | layout_targets  |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | met | sign-off        |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | 1.51% VDD, 1.15% VSS (met) | sign-off        |
+| DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | none (met) | sign-off        |
+| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met) | sign-off        |
+| ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | - | sign-off frozen, goals |
+| ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | - | sign-off frozen, goals |
+| ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | - | sign-off frozen |
+| Cell area (goal of 1.2: 2% below 1.1)     | <= 9,420 um2           | 9,573.8 um2                          | 9,610.3 um2                          | 8,952.2 um2, spare cells included (met) | sign-off goals  |
+| Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,063: 456 on scan inputs, 607 on data paths (met) | count_hold_buffers |
+| Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.6 um at most (met) | check_spares |
+| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 50.08 mW; goal 49.2 mW (missed, pending) | sign-off        |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF FAIL: slack (hold), goals (power), record | sign-off |
 
 The `clk` port-register row in release 1.1: the first register of one scan
 chain, `u_core_reset.stage1`, receives the clock 30.5 ps after the mean
@@ -93,11 +103,14 @@ Known weaknesses:
   survives the bench, because it changes only when the macro is clocked,
   not any port. A bench check of the gate would have to look inside the
   design, which the sign-off bench does not allow.
-- The tree repair stage gives different databases from the same inputs at
-  the same thread count (runs route-5, route-6 and route-8), so a rerun can
-  land a few ps either side of the limits. Release 1.1 was therefore made on
-  the rebuild of release 1.0 in its own release run, not on route-7's
-  database, and its clock arrivals differ from 1.0's by up to 11 ps.
+- Up to release 1.1 the tree repair stage gave different databases from the
+  same inputs at the same thread count (runs route-5, route-6 and route-8),
+  so release 1.1 was made on the rebuild of release 1.0 in its own release
+  run, not on route-7's database, and its clock arrivals differ from 1.0's
+  by up to 11 ps. From 1.2 the stage runs on one thread and repeats (section
+  "Release 1.2"), but a database still depends on the heap layout of the
+  OpenROAD build, so another build or machine can land on another, equally
+  repeatable, database.
 - One scan-input register of release 1.1 lies 30.5 ps from the mean `clk`
   arrival at SS (above).
 - IR drop is judged at an assumed bump field (spec 11.3), not at the chip's
@@ -115,6 +128,53 @@ Known weaknesses:
 `signoff run --record` wrote: the rows of `cuitzeo_mnc` from run route-7 and
 the rows of `cuitzeo_mnc_eco` from run eco-7. The release run of 1.1
 compared its ECO rows and passed its record check (18 of 18).
+
+## Release 1.2
+
+Release 1.2 is to be a base-layer release with release 1.1's function,
+rebuilt from the RTL with less power and area, a flow that repeats, and
+spare cells, in the same outline and with the same pins. Its goals are set
+against release 1.1 (run eco-7) in `signoff/cuitzeo_mnc.toml` where
+sign-off gives the figure: power on the workload at most 49.2 mW and cell
+area at most 9,420 um2. The project's own scripts judge the rest: at most
+1,150 hold buffers (`scripts/count_hold_buffers.tcl`), every `clk` port
+register within 30 ps of the mean arrival at SS
+(`scripts/signoff/clock_targets.tcl`), the spare cells
+(`scripts/check_spares.tcl`) and the abstract's pins against release 1.1's
+(`scripts/lef_pins.py` against `runs/pins_1_1.tsv`).
+
+The baseline, run route-9, took the folded RTL through the unchanged flow to
+SIGNOFF PASS at 51.78 mW and 9,647.8 um2, with 10,842 hold buffers, three
+quarters of them on scan inputs. Run recovery-1 regrouped the scan chains
+by clock leaf after the tree, repaired hold to 10 ps on data and 5 ps on
+scan inputs with a delay cell, read the constraints again once parasitics
+exist, built the tree without dummy loads, balanced every `clk` port
+register, placed 54 spare cell groups, and ran the tree repair stage on one
+thread. The table gives the result.
+
+| Figure                          | Goal          | Baseline (route-9) | recovery-1               |
+|---------------------------------|---------------|--------------------|--------------------------|
+| Power on the workload           | <= 49.2 mW    | 51.78 mW           | 50.08 mW (missed)        |
+| Clock network, combinational    | -             | 9.45, 8.91 mW      | 8.58, 8.01 mW            |
+| Cell area, spare cells included | <= 9,420 um2  | 9,647.8 um2        | 8,952.2 um2 (met)        |
+| Hold buffers                    | <= 1,150      | 10,842             | 1,063 (met)              |
+| `clk` port registers, SS        | within 30 ps  | 24.5 ps            | 18.8 ps (met)            |
+| Setup at SS, hold at FF         | >= 0          | +3.8, +3.3 ps      | +5.2, -0.6 ps (missed)   |
+
+The tree repair stage ran five times from one tree database (three runs of
+`scripts/repeat_stage.sh`, the candidate's own and the release run's) and
+gave one database each time; the release run also repeated the candidate's
+databases of global placement and the tree.
+
+![release 1.2 candidate with its spare cell groups (red)](runs/spare_cells.png)
+
+Commands of release 1.2:
+
+| Command               | What it does                                                         |
+|-----------------------|----------------------------------------------------------------------|
+| `make release`        | `make signoff`, the views, their readback, the pins against 1.1's, the run record's reports, the power breakdown and `--release` |
+| `make repeat-check`   | the tree repair stage three times from the flow's tree database, compared by DEF |
+| `make power-breakdown` | sign-off's power by group, kind and unit, with the hold buffers' share |
 
 ## Release 1.1
 
