@@ -34,7 +34,8 @@ area, is not signed off. Its first recovery run, recovery-1 at commit
 2f38771, met the area, hold-buffer and port-register goals, and missed the
 power goal (50.08 mW against 49.2 mW) and hold by 0.6 ps at one input
 register (section "Release 1.2" below). Both stand in `signoff/pending`,
-and releases 1.0 and 1.1 stand. The table compares the specification's
+with the record check, whose recorded power and cell area are release
+1.0's, and releases 1.0 and 1.1 stand. The table compares the specification's
 targets with those runs. Run records are in `runs/`.
 
 | Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run recovery-1, commit 2f38771 (not signed off) | Source          |
@@ -124,10 +125,12 @@ Known weaknesses:
   eco-7 had none beside its checkout (N/A there), while the ECO
   configuration in the same run compared them.
 
-`signoff/pending` is empty. `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote: the rows of `cuitzeo_mnc` from run route-7 and
-the rows of `cuitzeo_mnc_eco` from run eco-7. The release run of 1.1
-compared its ECO rows and passed its record check (18 of 18).
+`signoff/pending` lists the open items of release 1.2: the power goal, hold
+at FF in both modes, and the record check's power and cell area.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote: the
+rows of `cuitzeo_mnc` from run route-7 and the rows of `cuitzeo_mnc_eco`
+from run eco-7. The release run of 1.1 compared its ECO rows and passed its
+record check (18 of 18).
 
 ## Release 1.2
 
@@ -236,10 +239,12 @@ gives each release's clock arrivals), and the ring register map is section
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, synthesizes the block, takes it through floorplan,
-scan flop swap, power grid and global placement, checks the placed database
-(unconstrained endpoints, unmatched constraints, macro legality, supply
-connections, floorplan and scan targets) and runs `signoff run --early` on
-it. `.ci/run` calls it.
+scan flop swap, power grid, global placement and the spare cells, checks
+that database (unconstrained endpoints, unmatched constraints, macro
+legality, supply connections, floorplan, scan targets and spare cells) and
+runs `signoff run --early` on it. `.ci/run` calls it. A clean
+clone of commit 9f4d11d took 28.6 minutes with an empty HOME on 8 threads,
+beside a release run and a sign-off run.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
