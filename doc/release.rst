@@ -325,8 +325,11 @@ OpenROAD runs without address-space randomization. From the tree database
 of run recovery-1, three runs of ``scripts/repeat_stage.sh`` (707 to 791 s
 each) gave one database, the DEF hash b8f2a4ba9ce27509 with 66,187
 instances, which is also the candidate's own. A clean clone of commit
-1221c4a (the release run), whose flow files are those of 2f38771, gave the
-same databases of global placement, the tree and the tree repair.
+1221c4a (the release run, run release-1), whose flow files are those of
+2f38771, gave the same databases of global placement, the tree, the tree
+repair and the detailed route, and the same final database: its DEF apart
+from the date (6ed9212a26ef9c4f), its netlist and its database file are
+equal to the candidate's. The detailed router repeats at 8 threads.
 
 5.5 Known weaknesses
 --------------------

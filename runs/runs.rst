@@ -41,6 +41,7 @@ eco-7        3          release run, ECO      +4.6      0.0       +9.9      -   
 views-4      3          views of eco-7        -         -         -         -          -      -
 route-9      3          sign-off, 1.2 base    +3.8      0.0       +3.3      0          0      9,648
 recovery-1   3          sign-off, 1.2 try 1   +5.2      0.0       -0.6      0          0      8,952
+release-1    3          release run of try 1  +5.2      0.0       -0.6      0          0      8,952
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -66,4 +67,6 @@ eco-7.rst and views-4.rst.
 Run route-9 is the baseline of release 1.2: the RTL with release 1.1's
 saturation folded in, through the unchanged flow, signed off. Run
 recovery-1 is the first attempt at release 1.2's power and area goals, with
-its plan and results in recovery-1.rst.
+its plan and results in recovery-1.rst. Run release-1 is the release run of
+the same flow from a clean clone, whose final database equals recovery-1's
+(release-1.rst).

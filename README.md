@@ -164,10 +164,15 @@ thread. The table gives the result.
 | `clk` port registers, SS        | within 30 ps  | 24.5 ps            | 18.8 ps (met)            |
 | Setup at SS, hold at FF         | >= 0          | +3.8, +3.3 ps      | +5.2, -0.6 ps (missed)   |
 
-The tree repair stage ran five times from one tree database (three runs of
-`scripts/repeat_stage.sh`, the candidate's own and the release run's) and
-gave one database each time; the release run also repeated the candidate's
-databases of global placement and the tree.
+The flow now repeats. The tree repair stage ran five times from one tree
+database (three runs of `scripts/repeat_stage.sh`, the candidate's own and
+the release run's) and gave one database each time. The release run, run
+release-1 (`make release NUM_CORES=8 RECORD=1` in a clean clone of commit
+1221c4a, whose flow files are those of 2f38771), gave the candidate's
+databases at every stage that was compared: global placement, the tree,
+the tree repair, the detailed route and the final database, whose DEF
+(apart from its date), netlist and database file are equal to the
+candidate's.
 
 ![release 1.2 candidate with its spare cell groups (red)](runs/spare_cells.png)
 
