@@ -113,7 +113,9 @@ read -0.6 ps afterwards at ``u_control.stall_west``.
             goals, record
 
 The record check compares with release 1.0's recorded figures, from which
-power and cell area now differ by design. Every other check passed,
+power and cell area now differ by design. A second sign-off run of the same
+database with the pending list of commit ed5c735 gave SIGNOFF OPEN: 26
+passed; open: slack, goals, record. Every other check passed,
 electrical, DRC, LVS, equivalence, gate simulation, crossings and IR drop
 (1.51% VDD, 1.15% VSS) among them.
 

@@ -41,3 +41,24 @@ The routed repair stage's extraction before and after its changes gave the
 same figures in both runs. Three further runs of the tree repair stage from
 recovery-1's tree database (``scripts/repeat_stage.sh``, 707 to 791 s each
 on one thread) gave the same database, b8f2a4ba9ce27509.
+
+3. Sign-off
+===========
+
+::
+
+   FAIL  slack        34 of 36 items passed
+   OPEN  goals        5 of 6 items passed
+   figures: cell_area_um2=8952.2 wire_length_um=3.7669e+05 power_mw=50.08
+            setup_slack_ns=0.005158 hold_slack_ns=-0.000622
+   SIGNOFF FAIL cuitzeo_mnc (not signed off): 26 passed; failed: slack;
+            open: goals; not applicable: frozen, antenna, rebuilt, levels,
+            faults, record
+
+Every figure equals recovery-1's. The pending list of commit 1221c4a held
+the power goal only, so the hold miss of 0.6 ps at ``u_control.stall_west``
+failed the run, and ``--record`` wrote the figures of release 1.2 into
+``runs/signoff.csv`` in place of release 1.0's. Release 1.2 is therefore not
+signed off. The own scripts, the views, their readback, the pins check and
+``--release`` of this run were still running when this record was written
+and are not part of it; recovery-1 ran them on the same final database.

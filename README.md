@@ -34,8 +34,7 @@ area, is not signed off. Its first recovery run, recovery-1 at commit
 2f38771, met the area, hold-buffer and port-register goals, and missed the
 power goal (50.08 mW against 49.2 mW) and hold by 0.6 ps at one input
 register (section "Release 1.2" below). Both stand in `signoff/pending`,
-with the record check, whose recorded power and cell area are release
-1.0's, and releases 1.0 and 1.1 stand. The table compares the specification's
+and releases 1.0 and 1.1 stand. The table compares the specification's
 targets with those runs. Run records are in `runs/`.
 
 | Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run recovery-1, commit 2f38771 (not signed off) | Source          |
@@ -67,7 +66,7 @@ targets with those runs. Run records are in `runs/`.
 | Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,063: 456 on scan inputs, 607 on data paths (met) | count_hold_buffers |
 | Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.6 um at most (met) | check_spares |
 | Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 50.08 mW; goal 49.2 mW (missed, pending) | sign-off        |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF FAIL: slack (hold), goals (power), record | sign-off |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF FAIL, 26 pass (slack, goals, record); release-1 the same figures, SIGNOFF FAIL (slack; goals open) | sign-off |
 
 The `clk` port-register row in release 1.1: the first register of one scan
 chain, `u_core_reset.stage1`, receives the clock 30.5 ps after the mean
@@ -125,11 +124,12 @@ Known weaknesses:
   eco-7 had none beside its checkout (N/A there), while the ECO
   configuration in the same run compared them.
 
-`signoff/pending` lists the open items of release 1.2: the power goal, hold
-at FF in both modes, and the record check's power and cell area.
-`runs/signoff.csv` holds the figures that `signoff run --record` wrote: the
-rows of `cuitzeo_mnc` from run route-7 and the rows of `cuitzeo_mnc_eco`
-from run eco-7. The release run of 1.1 compared its ECO rows and passed its
+`signoff/pending` lists the open items of release 1.2: the power goal and
+hold at FF in both modes. `runs/signoff.csv` holds the figures that
+`signoff run --record` wrote: the rows of `cuitzeo_mnc` from run release-1
+(release 1.2's first release run, not signed off; route-7's rows of release
+1.0 are in the history of the file) and the rows of `cuitzeo_mnc_eco` from
+run eco-7. The release run of 1.1 compared its ECO rows and passed its
 record check (18 of 18).
 
 ## Release 1.2
