@@ -59,6 +59,9 @@ Every figure equals recovery-1's. The pending list of commit 1221c4a held
 the power goal only, so the hold miss of 0.6 ps at ``u_control.stall_west``
 failed the run, and ``--record`` wrote the figures of release 1.2 into
 ``runs/signoff.csv`` in place of release 1.0's. Release 1.2 is therefore not
-signed off. The own scripts, the views, their readback, the pins check and
-``--release`` of this run were still running when this record was written
-and are not part of it; recovery-1 ran them on the same final database.
+signed off. Of the own scripts, the reset checks, the scan shift through all
+16 chains, the layout targets, the clock targets and the hold-buffer count
+(1,063, at most 1,150) had passed when this record was written. The spare
+check, the views, their readback, the pins check and ``--release`` of this
+run were still running and are not part of it; recovery-1 ran them on the
+same final database.

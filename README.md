@@ -248,8 +248,8 @@ scan flop swap, power grid, global placement and the spare cells, checks
 that database (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, floorplan, scan targets and spare cells) and
 runs `signoff run --early` on it. `.ci/run` calls it. A clean
-clone of commit 9f4d11d took 28.6 minutes with an empty HOME on 8 threads,
-beside a release run and a sign-off run.
+clone of commit e9ce51b took 20.8 minutes with an empty HOME on 8 threads,
+beside the own scripts of a release run.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
