@@ -220,6 +220,105 @@ dict for {name leaf} $far_leaves {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Leaf driver sizing
+# ----------------------------------------------------------------------------
+
+# The tree is built of BUFx12 alone, and its leaves drive 5 to 20 registers,
+# a load that a BUFx4 drives within the leaf slew limit. A BUFx12 draws about
+# four times the internal power of a BUFx4 on every clock edge (run
+# recovery-1: 536 leaf drivers, 1,156 BUFx12 with 4.51 mW of internal
+# power). Each leaf driver takes the smallest of the leaf buffers whose
+# registers see a clock slew within the limit. A driver of clock gates
+# stays as built, since a slower one delays every register behind them.
+proc clock_leaf_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [leaf_driver $net]
+    if {$driver eq ""} continue
+    if {[[[$driver getInst] getMaster] getName] ni $::clock_leaf_buffers} continue
+    set leaf 1
+    foreach iterm [leaf_sinks $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf && [llength [leaf_sinks $net]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc leaf_slew {net} {
+  set slew 0.0
+  foreach iterm [leaf_sinks $net] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc size_leaf_drivers {} {
+  set leaves [clock_leaf_nets]
+  set sizes [lindex $::clock_leaf_buffers 0]
+  foreach net $leaves {
+    replace_cell [get_cells [[[leaf_driver $net] getInst] getName]] [lindex $::clock_leaf_buffers 0]
+  }
+  foreach master [lrange $::clock_leaf_buffers 1 end] {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set over 0
+    foreach net $leaves {
+      if {[leaf_slew $net] <= $::leaf_slew_limit} continue
+      replace_cell [get_cells [[[leaf_driver $net] getInst] getName]] $master
+      incr over
+    }
+    puts "cts: $over of [llength $leaves] leaf drivers over the slew limit take $master"
+  }
+  estimate_parasitics -placement
+
+  # A smaller driver is slower, most of all on the largest leaves, and no
+  # later step takes a late leaf back. A clk leaf late against the median by
+  # more than the balance tolerance takes the next larger size.
+  set ladder $::clock_leaf_buffers
+  for {set round 0} {$round < [llength $ladder] - 1} {incr round} {
+    set arrivals [register_arrivals clk ss]
+    set target [percentile [dict values $arrivals] 0.5]
+    set late 0
+    foreach net $leaves {
+      set times {}
+      foreach iterm [leaf_sinks $net] {
+        set name [[$iterm getInst] getName]
+        if {[dict exists $arrivals $name]} {
+          lappend times [dict get $arrivals $name]
+        }
+      }
+      if {![llength $times] || [mean $times] <= $target + $::leaf_balance_tolerance} continue
+      set driver [[leaf_driver $net] getInst]
+      set index [lsearch -exact $ladder [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $ladder] - 1} continue
+      replace_cell [get_cells [$driver getName]] [lindex $ladder [expr {$index + 1}]]
+      incr late
+    }
+    puts [format "cts: leaf size round %d, median %.1f ps, %d late leaf drivers take the next size" \
+      $round $target $late]
+    if {!$late} break
+    estimate_parasitics -placement
+  }
+}
+
+read_tree_constraints
+size_leaf_drivers
+
+# ----------------------------------------------------------------------------
 # Leaf balance
 # ----------------------------------------------------------------------------
 
@@ -232,18 +331,21 @@ detailed_placement
 read_tree_constraints
 estimate_parasitics -placement
 
+# A leaf driver whose every register is delayed then drives the delay
+# buffer alone, and takes the chain buffer
 proc delay_clock_pins {groups name} {
   dict for {net pins} $groups {
+    set db_net [sta::sta_to_db_net [get_nets $net]]
+    set whole [expr {[llength $pins] == [llength [leaf_sinks $db_net]]}]
+    set driver [leaf_driver $db_net]
     insert_buffer -buffer_cell $::clock_delay_buffer -net [get_nets $net] -load_pins $pins \
       -buffer_name ${name}_buffer -net_name ${name}_net
+    if {$whole && $driver ne "" && [[[$driver getInst] getMaster] getName] in $::clock_leaf_buffers} {
+      replace_cell [get_cells [[$driver getInst] getName]] $::clock_chain_buffer
+    }
   }
   detailed_placement
   estimate_parasitics -placement
-}
-
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
 dict for {clock fraction} $leaf_balance_percentile {
@@ -298,6 +400,11 @@ proc leaf_bypass {clock_pin} {
   return 1
 }
 
+# A register taken off its leaf is not delayed again unless it ends nearer
+# the limit than the target: the delay buffer and the bypass step by about
+# the same delay, and a register between them went to and fro (in a trial
+# before run recovery-2, three port registers ended 22 ps late).
+set bypassed [dict create]
 for {set round 0} {$round < $port_balance_rounds} {incr round} {
   set arrivals [register_arrivals clk ss]
   set average  [mean [dict values $arrivals]]
@@ -308,7 +415,8 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
     if {![dict exists $arrivals $register]} continue
     set offset [expr {[dict get $arrivals $register] - $average}]
     set clock_pin [sta::find_pin $register/CLK]
-    if {$offset < -$port_balance_target} {
+    set early_limit [expr {[dict exists $bypassed $register] ? $port_skew_limit - 5 : $port_balance_target}]
+    if {$offset < -$early_limit} {
       dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
     } elseif {$offset > $port_balance_target} {
       lappend late $clock_pin
@@ -320,7 +428,10 @@ for {set round 0} {$round < $port_balance_rounds} {incr round} {
   } elseif {[llength $late]} {
     set moved 0
     foreach clock_pin $late {
-      incr moved [leaf_bypass $clock_pin]
+      if {[leaf_bypass $clock_pin]} {
+        incr moved
+        dict set bypassed [get_full_name [get_cells -of_objects $clock_pin]] 1
+      }
     }
     if {!$moved} break
     estimate_parasitics -placement

@@ -8,14 +8,16 @@ source flow/settings.tcl
 source flow/tree_constraints.tcl
 source flow/eco_route.tcl
 
-read_stage 5_2_detail_route {ss ff}
+# A round reads the routed database and the SPEF extracted from it: the
+# detailed route's in the first round, the previous round's in the next
+read_stage $::env(ECO_INPUT) {ss ff}
 read_tree_constraints
 foreach corner {ss ff} {
-  read_spef -corner $corner $::build_dir/5_3_eco_before.spef
+  read_spef -corner $corner $::build_dir/$::env(ECO_SPEF).spef
 }
 read_tree_constraints
 foreach corner {ss ff} {
-  read_spef -corner $corner $::build_dir/5_3_eco_before.spef
+  read_spef -corner $corner $::build_dir/$::env(ECO_SPEF).spef
 }
 set block [ord::get_db_block]
 set cells_before [cell_snapshot $block]

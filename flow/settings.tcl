@@ -136,12 +136,14 @@ set clock_cluster_size          20
 set clock_cluster_diameter      50
 set leaf_span_limit             {ring_clk 50}
 set port_skew_limit             30
-set leaf_balance_rounds         4
+set leaf_balance_rounds         6
 set leaf_balance_percentile     {clk 0.5 ring_clk 0.9}
 set leaf_balance_tolerance      15
 set port_balance_rounds         4
 set port_balance_target         15
 set clock_delay_buffer          BUFx4_ASAP7_75t_L
+set clock_leaf_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_chain_buffer          BUFx2_ASAP7_75t_L
 
 # Clock pin slew is limited to 60 ps at TT. Routed, a pin read 6% above the
 # flow's SS estimate at the end of the tree stage (59.8 ps for 56.4 in run
@@ -194,6 +196,7 @@ set eco_hold_margin             3
 set eco_hold_buffer             BUFx2_ASAP7_75t_R
 set eco_hold_buffer_limit       40
 set eco_route_attempts          3
+set eco_rounds                  3
 
 # Wires on these layers within the margin of a new, moved or resized cell
 # are rerouted with the cell's own nets
