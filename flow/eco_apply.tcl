@@ -45,6 +45,13 @@ set hold_buffers 0
 if {[sta::worst_slack -corner ff -min] < $eco_hold_target} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization \
     -max_buffer_percent $hold_buffer_percent
+  # The resizer ends on its own estimate of the wires, which can read a miss
+  # as met: on run recovery-1's routed database it read +3.1 ps at
+  # u_control.stall_west, where the extraction reads -0.6 ps, and changed
+  # nothing. The endpoints left are found on the extracted wires again.
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build_dir/$::env(ECO_SPEF).spef
+  }
   set left [hold_endpoints $eco_hold_buffer_limit $eco_hold_target]
   set hold_buffers [insert_hold_buffers $block $left]
   puts "eco_apply: $hold_buffers endpoints buffered after hold repair"
