@@ -42,6 +42,8 @@ views-4      3          views of eco-7        -         -         -         -   
 route-9      3          sign-off, 1.2 base    +3.8      0.0       +3.3      0          0      9,648
 recovery-1   3          sign-off, 1.2 try 1   +5.2      0.0       -0.6      0          0      8,952
 release-1    3          release run of try 1  +5.2      0.0       -0.6      0          0      8,952
+recovery-2   3          sign-off, 1.2 try 2   +11.5     0.0       +3.0      0          0      8,831
+release-2    3          release run, 1.2      +11.5     0.0       +3.0      0          0      8,831
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -70,3 +72,9 @@ recovery-1 is the first attempt at release 1.2's power and area goals, with
 its plan and results in recovery-1.rst. Run release-1 is the release run of
 the same flow from a clean clone, whose final database equals recovery-1's
 (release-1.rst).
+
+Run recovery-2 is the second attempt, which sized the clock leaves to their
+load and met every goal; its sign-off failed only on pending rows with
+nothing under them (recovery-2.rst). Run release-2 is the release run of
+release 1.2, a clean clone of the commit that removed those rows
+(release-2.rst).
