@@ -210,17 +210,17 @@ SS, 11.1 ps earlier than for release 1.0. The model writer's clock tree path
 arcs of release 1.1 are 216.7 and 371.4 ps for a rising ``clk`` at SS.
 
 Release 1.2 has a new clock tree. The table below gives its arrivals, from
-the path report on the final database of run recovery-1 with its sign-off's
+the path report on the final database of run release-2 with its sign-off's
 parasitics, one corner per session (``make record-reports``). The largest
-``clk`` offset at SS equals the clock item of that run's sign-off (18.8 ps).
+``clk`` offset at SS equals the clock item of that run's sign-off (20.6 ps).
 
 ======== ====== ============ ============================ =========== ==========================================
 Clock    Corner Mean arrival Port registers               Largest     At
 ======== ====== ============ ============================ =========== ==========================================
-clk      SS     373.5 ps     254, 358.9 to 392.3 ps       +18.8 ps    ``u_stats.g_block_gate[0].running[62]`` (scan output)
-clk      FF     218.8 ps     254, 213.5 to 236.5 ps       +17.7 ps    ``u_stats.g_block_gate[0].running[62]``
-ring_clk SS     244.5 ps     538, 223.8 to 296.5 ps       +52.1 ps    ``u_ring.ring_out_data[6]``
-ring_clk FF     149.8 ps     538, 137.7 to 187.5 ps       +37.7 ps    ``u_ring.ring_out_data[1]``
+clk      SS     371.5 ps     254, 352.6 to 392.1 ps       +20.6 ps    ``u_window.g_capture[0].part[66]`` (scan input)
+clk      FF     216.1 ps     254, 204.4 to 229.8 ps       +13.7 ps    ``u_window.g_capture[1].part[9]``
+ring_clk SS     251.7 ps     538, 232.7 to 301.1 ps       +49.5 ps    ``u_ring.ring_out_data[1]``
+ring_clk FF     151.6 ps     538, 139.9 to 189.6 ps       +38.1 ps    ``u_ring.ring_out_data[1]``
 ======== ====== ============ ============================ =========== ==========================================
 
 The table below gives the ``clk`` port register groups of release 1.2 at SS
@@ -231,15 +231,17 @@ the specification's 30 ps.
 ============= ============================ ========== ================= =================
 Group         Ports                        Registers  Offset SS         Offset FF
 ============= ============================ ========== ================= =================
-west inputs   ``eq_*``                     98         +0.1 to +8.6 ps   +3.8 to +9.4 ps
-stall         ``fec_stall``                4          -7.7 to +18.0     -2.8 to +11.1
-east outputs  ``fec_*``                    122        -13.0 to +9.2     -4.9 to +1.8
-scan inputs   ``scan_in[0]`` to ``[14]``   15         -14.6 to +17.4    -5.3 to +15.0
-scan outputs  ``scan_out[0]`` to ``[14]``  15         -14.2 to +18.8    -4.9 to +17.7
+west inputs   ``eq_*``                     98         -7.2 to +9.9 ps   +0.1 to +9.7 ps
+stall         ``fec_stall``                4          +1.6 to +14.8     -3.3 to +8.0
+east outputs  ``fec_*``                    122        -18.4 to -1.2     -11.7 to +0.2
+scan inputs   ``scan_in[0]`` to ``[14]``   15         -18.4 to +20.6    -6.8 to +13.7
+scan outputs  ``scan_out[0]`` to ``[14]``  15         -18.9 to +13.2    -7.3 to +12.3
 ============= ============================ ========== ================= =================
 
-A chip that takes release 1.2 balances its ``clk`` tree against 373.5 ps at
-SS and 218.8 ps at FF, 15.3 ps later than for release 1.1 at SS.
+A chip that takes release 1.2 balances its ``clk`` tree against 371.5 ps at
+SS and 216.1 ps at FF, 13.3 ps later than for release 1.1 at SS. The model
+writer's clock tree path arcs of release 1.2 are 235.0 and 378.5 ps for a
+rising ``clk`` at SS.
 
 The chip clock tree must bring each edge to the registers of the block at the
 same time as to the port registers of the equalizer and the decoder. Because
@@ -723,12 +725,12 @@ cuitzeo_mnc_func.sdc      constraints of func mode
 cuitzeo_mnc_shift.sdc     constraints of shift mode
 ========================= ============================================================
 
-The views of the release 1.2 candidate (run recovery-1) were written by
-``make views`` and read back by ``make views-check``: 115 figures at each of
-SS, TT and FF, the largest 1.7 ps from flat timing against a tolerance of
-3 ps. Its abstract has the same 279 pins, layers and positions as release
-1.1's (``scripts/lef_pins.py`` against ``runs/pins_1_1.tsv``). Release 1.2
-is not signed off, so these views are for trial integration only.
+The views of release 1.2 (run release-2) were written by ``make views``,
+each corner's model in an OpenROAD session of its own with only that
+corner loaded, and read back by ``make views-check``: 115 figures at each
+of SS, TT and FF, the largest 1.7 ps from flat timing against a tolerance
+of 3 ps. Its abstract has the same 279 pins, layers and positions as
+release 1.1's (``scripts/lef_pins.py`` against ``runs/pins_1_1.tsv``).
 
 10. Spare cells
 ===============

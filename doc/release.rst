@@ -229,9 +229,10 @@ Release 1.1 adds these:
 5.1 Change
 ----------
 
-Release 1.2 is a base-layer release with the function of release 1.1,
-rebuilt from the RTL, with less power and area, a flow that repeats, and
-spare cells. The outline, the pins and every target of the specification
+Release 1.2 is commit 3b2c328, signed off in run release-2 (SIGNOFF PASS
+with its goals, and ``--release`` passed). It is a base-layer release with
+the function of release 1.1, rebuilt from the RTL, with less power and
+area, a flow that repeats, and spare cells. The outline, the pins and every target of the specification
 stay as they are. The saturation change of release 1.1 is now in the RTL,
 the model and the test cases (commit 2448d0e), the directed case
 ``saturation`` is among the bench runs, and the ECO patches and targets of
@@ -250,7 +251,7 @@ and three quarters of them serve scan inputs.
 
 The table below lists the changes of run recovery-1, each with the cause it
 removes, found from the paths, the tree and the chain order of runs route-8
-and route-9.
+and route-9. Section 5.4 gives those of run recovery-2.
 
 ============================================ =================================================
 Change                                       Cause
@@ -307,14 +308,71 @@ The chains grew from 18.3 to 24.1 mm, which cost about 0.08 mW in the flops'
 switching. The 702 spare cells draw 0.7 uW. Cell area fell 6.8% below
 release 1.1, mostly from the hold buffers (790 to about 100 um2).
 
-Power is 0.88 mW over the goal and hold misses by 0.6 ps at one register of
-the ``fec_stall`` input, so release 1.2 is not signed off. Both items are in
-the pending list. The SRAMs take 24.37 mW, half of it the specification's
-assumed figure, and the clock network, 8.58 mW, is the largest part that the
-flow sets; its leaves are BUFx12 throughout, and 390 BUFx4 delay buffers
-balance the early leaves.
+Power was 0.88 mW over the goal and hold missed by 0.6 ps at one register
+of the ``fec_stall`` input, so run recovery-1 was not signed off. The
+clock network, 8.58 mW, was the largest part that the flow sets: its leaves
+were BUFx12 throughout, and 390 BUFx4 delay buffers balanced the early
+leaves.
 
-5.4 Repeatability
+5.4 Second recovery run
+-----------------------
+
+The tree builder had one buffer in its list, BUFx12, and used it for every
+buffer whatever the load: 536 leaf drivers of 5 to 20 registers, and 372
+more that the leaf balance had turned into the single load of a BUFx4
+delay buffer. 1,156 BUFx12 drew 6.97 mW. Run recovery-2 (commit de4c0ee)
+made these changes, tried first at the tree stage on copies of
+recovery-1's stitched database:
+
+============================================ =================================================
+Change                                       Cause
+============================================ =================================================
+each leaf driver takes the smallest of       BUFx12 on every leaf; a BUFx4 keeps the clock
+BUFx4, BUFx6f and BUFx12 within the leaf     slew within the limit on most leaves. Drivers of
+slew limit, and a late leaf one size back    clock gates keep their size
+a leaf driver left with one delay buffer     it drives one input pin only
+becomes a BUFx2
+up to 6 rounds of leaf balance, and a        the smaller drivers change the delay steps; a
+bypassed port register is not delayed        register between the bypass and the delay buffer
+again unless it is 25 ps early               went to and fro
+routed repair in rounds until the            one round read the ``fec_stall`` path as repaired
+extraction after routing reads the targets   on its estimate, and the extraction did not
+met, and the endpoints left found on the
+extracted wires
+============================================ =================================================
+
+================================== ============ ============ ============
+Figure                             recovery-1   recovery-2   release-2
+================================== ============ ============ ============
+power on the workload              50.08 mW     47.44 mW     47.44 mW
+clock network                      8.58 mW      5.90 mW      5.90 mW
+clock network, internal            5.25 mW      2.75 mW      2.75 mW
+flops                              9.13 mW      9.16 mW      9.16 mW
+combinational cells                8.01 mW      8.00 mW      8.00 mW
+hold buffers                       1,063        1,086        1,086
+cell area                          8,952.2 um2  8,831.4 um2  8,831.4 um2
+setup at SS, func                  +5.2 ps      +11.5 ps     +11.5 ps
+hold at FF                         -0.6 ps      +3.0 ps      +3.0 ps
+clk port registers from the mean   18.8 ps      20.6 ps      20.6 ps
+clock-pin slew at TT               48.5 ps      49.2 ps      49.2 ps
+IR drop, VDD and VSS               1.51, 1.15%  1.42, 1.06%  1.42, 1.06%
+================================== ============ ============ ============
+
+The sized leaves took 2.50 mW of internal power and 0.17 mW of switching
+power off the clock network, so power fell 2.64 mW against recovery-1 and
+4.36 mW (8.4%) against release 1.1, 1.76 mW under the goal. Cell area fell
+by another 120.8 um2, 8.1% under release 1.1. Hold at the ``fec_stall``
+registers is met (11.4 ps at FF), since the new tree clocks them 1.6 to
+14.8 ps after the mean at SS and the tree repair and global route stages
+buffered the input; the routed repair ran one round on 17 scan inputs and
+left no endpoint. Sign-off of recovery-2 passed every item of the design
+but failed on its three pending rows, under which nothing failed any more,
+so the release run was made at commit 3b2c328, which removes the list. The
+breakdown before (route-9) and after (release-2), by sign-off's groups:
+clock network 9.45 to 5.90 mW, flops 9.06 to 9.16 mW, combinational cells
+8.91 to 8.00 mW, SRAMs 24.37 mW in both.
+
+5.5 Repeatability
 -----------------
 
 ``optimize_mirroring`` breaks ties between nets of equal length by heap
@@ -331,19 +389,37 @@ repair and the detailed route, and the same final database: its DEF apart
 from the date (6ed9212a26ef9c4f), its netlist and its database file are
 equal to the candidate's. The detailed router repeats at 8 threads.
 
-5.5 Known weaknesses
+The flow of release 1.2 (commits de4c0ee and 3b2c328 differ in the pending
+list only) was checked the same way. From run recovery-2's tree database,
+three runs of ``scripts/repeat_stage.sh`` (526 to 548 s each) gave one
+database, 2af5f08ade9e5ef7 with 66,294 instances, which is also the
+candidate's own. The release run, run release-2 (a clean clone of
+3b2c328), gave recovery-2's databases at every stage compared, global
+placement, the tree, the tree repair, the global and detailed routes, and
+the same final database: its DEF apart from the date (ea00ad015b203f5d),
+its netlist and its database file are equal to the candidate's, and the
+two GDS files differ only in the dates of their headers.
+
+5.6 Known weaknesses
 --------------------
 
 The weaknesses of releases 1.0 and 1.1 stand, but for the repeatability of
 the tree repair stage and the port register at 30.5 ps. Release 1.2 adds
 these:
 
-- Power is 50.08 mW against the goal of 49.2 mW (pending).
-- Hold at FF misses by 0.6 ps from ``fec_stall`` to
-  ``u_control.stall_west`` in both modes (pending). In the hold check the
-  register's late clock arrival lies 40 ps after the early arrival at the
-  input's reference register, and the routed repair stage runs one round,
-  whose estimate of its new buffers' wires read the path as repaired.
+- The routed repair stage's hold repair by the resizer times its changes
+  on the resizer's own wire estimate. In trials on run recovery-1's routed
+  database, one session read the ``fec_stall`` path at -0.57 ps and changed
+  nothing, and another, on 4 threads in place of 6, read -19.5 ps and put
+  three buffers on the net, which left setup at SS -57.8 ps after routing.
+  The stage's extraction after each round reads such a result, but the
+  next round repairs setup by threshold swaps and sizing only. In run
+  release-2 the stage needed one round and no such case arose.
+- The west input and east output registers span 28.3 ps among themselves
+  at SS (31.8 ps in the clock target script), against 23.8 ps in
+  recovery-1, since the east output registers lie up to 18.4 ps before the
+  mean. The specification's bar is the mean arrival, which all 254 port
+  registers meet within 20.6 ps.
 - The resizer keeps the buffer list of its first call in a session, so the
   round with its own buffer after the delay-cell rounds adds nothing in the
   same session. The global route stage, a new session, repaired the

@@ -9,7 +9,7 @@ once per block, and re-slices every stored block against its own solution
 into two 5-bit soft bits per symbol for the FEC decoder. A byte-wide register
 ring on a 100 MHz clock configures it and reads its statistics back.
 
-![routed layout](runs/layout.png)
+![routed layout of release 1.2, run release-2](runs/layout_1_2.png)
 
 The specification is in `doc/spec.rst`, the ports, registers and ring frames
 in `doc/interface.rst`, and the plan review's findings with their tests in
@@ -17,7 +17,7 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 
 ## Targets and results
 
-Two releases stand. Release 1.0 is commit 8fa6cc6, with the RTL frozen at
+Three releases stand. Release 1.0 is commit 8fa6cc6, with the RTL frozen at
 commit 56f11f0; in run route-7, `make signoff NUM_CORES=8 RECORD=1` built it
 from a clean checkout of that commit, from synthesis to GDS, and ran the
 whole sign-off command and the project's own scripts. Release 1.1 is commit
@@ -29,44 +29,45 @@ GDS with its sign-off (SIGNOFF PASS, run route-8), the ECO with its own
 sign-off configuration (SIGNOFF PASS, and `--release` passed), the own
 scripts and the views.
 
-Release 1.2, a base-layer release with 1.1's function and less power and
-area, is not signed off. Its first recovery run, recovery-1 at commit
-2f38771, met the area, hold-buffer and port-register goals, and missed the
-power goal (50.08 mW against 49.2 mW) and hold by 0.6 ps at one input
-register (section "Release 1.2" below). Both stand in `signoff/pending`,
-and releases 1.0 and 1.1 stand. The table compares the specification's
+Release 1.2 is commit 3b2c328: a base-layer release with 1.1's function,
+rebuilt from the RTL with 8.4% less power and 8.1% less cell area, a flow
+that repeats, and spare cells, in the same outline and with the same pins
+(section "Release 1.2" below). In run release-2, `make release NUM_CORES=8
+RECORD=1` built it from a clean clone of that commit in one command, from
+synthesis to GDS, with the whole sign-off command and its goals, the own
+scripts, the views and `--release`. The table compares the specification's
 targets with those runs. Run records are in `runs/`.
 
-| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run recovery-1, commit 2f38771 (not signed off) | Source          |
+| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run release-2, commit 3b2c328 | Source          |
 |-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +5.2 ps (met) | sign-off        |
-| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +32.2 ps (met) | sign-off        |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | -0.6 ps at FF, one `fec_stall` register (missed, pending) | sign-off        |
-| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | +226.0 ps (met) | clock_targets   |
-| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | all 254, scan and reset registers included, within 18.8 ps (met) | sign-off clocks, path report (views-3, views-4) |
-| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | 23.8 ps (met) | clock_targets   |
-| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | 48.5 ps (met) | sign-off        |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | 299 ps, 12.7 fF (met) | sign-off        |
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +11.5 ps (met) | sign-off        |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +47.6 ps (met) | sign-off        |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | +3.0 ps at FF (met) | sign-off        |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | +222.8 ps (met) | clock_targets   |
+| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | all 254, scan and reset registers included, within 20.6 ps (met) | sign-off clocks, path report (views-3, views-4) |
+| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | 31.8 ps (over; 28.3 ps in the path report; see below) | clock_targets   |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | 49.2 ps (met) | sign-off        |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | 306 ps, 12.9 fF (met) | sign-off        |
 | Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | 12 (met) | bench, workload |
 | Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | 454 in every run (met) | bench           |
 | 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | 0 mismatches (met) | bench, stalls   |
 | Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | -15 to 15; saturation case among the bench runs (met) | bench, saturation |
 | Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | core 129.6 x 194.4 um; the 279 pins of the abstract equal 1.1's (met) | layout_targets, frozen |
 | Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | 26,334 um2 (met) | sign-off        |
-| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | 53.1% start (floorplan unchanged), 58.4% routed | place-3, sign-off |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | 53.1% start (floorplan unchanged), 58.5% routed | place-3, sign-off |
 | SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | 12.11% (met) | layout_targets  |
 | Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | met | sign-off        |
-| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | 1.51% VDD, 1.15% VSS (met) | sign-off        |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | 1.42% VDD, 1.06% VSS (met) | sign-off        |
 | DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | none (met) | sign-off        |
 | Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met) | sign-off        |
 | ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | - | sign-off frozen, goals |
 | ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | - | sign-off frozen, goals |
 | ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | - | sign-off frozen |
-| Cell area (goal of 1.2: 2% below 1.1)     | <= 9,420 um2           | 9,573.8 um2                          | 9,610.3 um2                          | 8,952.2 um2, spare cells included (met) | sign-off goals  |
-| Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,063: 456 on scan inputs, 607 on data paths (met) | count_hold_buffers |
-| Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.6 um at most (met) | check_spares |
-| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 50.08 mW; goal 49.2 mW (missed, pending) | sign-off        |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF FAIL, 26 pass (slack, goals, record); release-1 the same figures, SIGNOFF FAIL (slack; goals open) | sign-off |
+| Cell area (goal of 1.2: 2% below 1.1)     | <= 9,420 um2           | 9,573.8 um2                          | 9,610.3 um2                          | 8,831.4 um2, spare cells included (met) | sign-off goals  |
+| Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,086: 444 on scan inputs, 642 on data paths (met) | count_hold_buffers |
+| Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.5 um at most (met) | check_spares |
+| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 47.44 mW; goal 49.2 mW (met) | sign-off        |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF PASS, 28 pass, 6 N/A; `--release` 29 pass | sign-off |
 
 The `clk` port-register row in release 1.1: the first register of one scan
 chain, `u_core_reset.stage1`, receives the clock 30.5 ps after the mean
@@ -80,6 +81,15 @@ run (30.7 ps there, 25.0 ps in route-7), which the ECO keeps frozen. An
 earlier edition of this table gave 8.0 ps for this target, which is the
 project's clock-target check among the west input and east output registers
 alone; that check now has its own row.
+
+The row of the west input and east output registers among themselves is the
+project's own clock-target reading, not a target of the specification, whose
+bar is the mean arrival (the row above it). In release 1.2 the east output
+registers lie 1.2 to 18.4 ps before the mean at SS and the west input
+registers up to 9.9 ps after it (path report of run release-2), so the two
+groups span 28.3 ps in the path report and 31.8 ps in the clock target
+script, which reads the late arrivals. Every port budget is timed against
+the mean and met in sign-off.
 
 The clock-pin slew of run route-4 is closed at its cause (run record
 route-5). The ring's register file sits by its consumers, 80 to 200 um
@@ -119,24 +129,29 @@ Known weaknesses:
   new cell's site, not only those whose pins changed.
 - The four-state reset check does not judge `scan_out` on the final netlist
   of release 1.1, since it follows the stitched chains.
+- The routed repair stage's hold repair by the resizer times its changes on
+  the resizer's own wire estimate. In trials on run recovery-1's routed
+  database, two sessions read the `fec_stall` path 19 ps apart, and one put
+  three buffers on that net that left setup at SS -57.8 ps after routing.
+  The stage's extraction after each round reads such a result, but the next
+  round repairs setup by swaps and sizing only (release notes, section 5).
 - The locked limits are compared by `signoff lock` and by the configurations
   in a checkout that has them beside it; the rebuild of release 1.0 in run
   eco-7 had none beside its checkout (N/A there), while the ECO
   configuration in the same run compared them.
 
-`signoff/pending` lists the open items of release 1.2: the power goal and
-hold at FF in both modes. `runs/signoff.csv` holds the figures that
-`signoff run --record` wrote: the rows of `cuitzeo_mnc` from run release-1
-(release 1.2's first release run, not signed off; route-7's rows of release
-1.0 are in the history of the file) and the rows of `cuitzeo_mnc_eco` from
-run eco-7. The release run of 1.1 compared its ECO rows and passed its
+No item is pending: release 1.2 met every goal, so the pending list was
+removed. `runs/signoff.csv` holds the figures that `signoff run --record`
+wrote: the rows of `cuitzeo_mnc` from run release-2 (release 1.2; the rows
+of release 1.0 from route-7 and of release-1 are in the history of the
+file) and the rows of `cuitzeo_mnc_eco` from run eco-7. The release run of 1.1 compared its ECO rows and passed its
 record check (18 of 18).
 
 ## Release 1.2
 
-Release 1.2 is to be a base-layer release with release 1.1's function,
-rebuilt from the RTL with less power and area, a flow that repeats, and
-spare cells, in the same outline and with the same pins. Its goals are set
+Release 1.2 is a base-layer release with release 1.1's function, rebuilt
+from the RTL with less power and area, a flow that repeats, and spare
+cells, in the same outline and with the same pins. Its goals are set
 against release 1.1 (run eco-7) in `signoff/cuitzeo_mnc.toml` where
 sign-off gives the figure: power on the workload at most 49.2 mW and cell
 area at most 9,420 um2. The project's own scripts judge the rest: at most
@@ -153,28 +168,30 @@ by clock leaf after the tree, repaired hold to 10 ps on data and 5 ps on
 scan inputs with a delay cell, read the constraints again once parasitics
 exist, built the tree without dummy loads, balanced every `clk` port
 register, placed 54 spare cell groups, and ran the tree repair stage on one
-thread. The table gives the result.
+thread. Run recovery-2 sized each clock leaf driver to its load (the tree
+had used BUFx12 for every buffer), made a leaf driver left with one delay
+buffer a BUFx2, and repeated the routed repair until the extraction after
+routing reads hold met. Run release-2, a clean clone of the commit that
+removed the emptied pending list, is the release. The table gives the
+results.
 
-| Figure                          | Goal          | Baseline (route-9) | recovery-1               |
-|---------------------------------|---------------|--------------------|--------------------------|
-| Power on the workload           | <= 49.2 mW    | 51.78 mW           | 50.08 mW (missed)        |
-| Clock network, combinational    | -             | 9.45, 8.91 mW      | 8.58, 8.01 mW            |
-| Cell area, spare cells included | <= 9,420 um2  | 9,647.8 um2        | 8,952.2 um2 (met)        |
-| Hold buffers                    | <= 1,150      | 10,842             | 1,063 (met)              |
-| `clk` port registers, SS        | within 30 ps  | 24.5 ps            | 18.8 ps (met)            |
-| Setup at SS, hold at FF         | >= 0          | +3.8, +3.3 ps      | +5.2, -0.6 ps (missed)   |
+| Figure                          | Goal          | Baseline (route-9) | recovery-1               | release-2 (1.2)   |
+|---------------------------------|---------------|--------------------|--------------------------|-------------------|
+| Power on the workload           | <= 49.2 mW    | 51.78 mW           | 50.08 mW (missed)        | 47.44 mW (met)    |
+| Clock network, combinational    | -             | 9.45, 8.91 mW      | 8.58, 8.01 mW            | 5.90, 8.00 mW     |
+| Cell area, spare cells included | <= 9,420 um2  | 9,647.8 um2        | 8,952.2 um2 (met)        | 8,831.4 um2 (met) |
+| Hold buffers                    | <= 1,150      | 10,842             | 1,063 (met)              | 1,086 (met)       |
+| `clk` port registers, SS        | within 30 ps  | 24.5 ps            | 18.8 ps (met)            | 20.6 ps (met)     |
+| Setup at SS, hold at FF         | >= 0          | +3.8, +3.3 ps      | +5.2, -0.6 ps (missed)   | +11.5, +3.0 ps (met) |
 
-The flow now repeats. The tree repair stage ran five times from one tree
-database (three runs of `scripts/repeat_stage.sh`, the candidate's own and
-the release run's) and gave one database each time. The release run, run
-release-1 (`make release NUM_CORES=8 RECORD=1` in a clean clone of commit
-1221c4a, whose flow files are those of 2f38771), gave the candidate's
-databases at every stage that was compared: global placement, the tree,
-the tree repair, the detailed route and the final database, whose DEF
-(apart from its date), netlist and database file are equal to the
-candidate's.
+The flow repeats. The tree repair stage ran three times from release-2's
+candidate's tree database (`scripts/repeat_stage.sh`) and gave that run's
+own database each time. Run release-2 gave the databases of its candidate,
+run recovery-2 (a clean clone of de4c0ee, whose flow files are those of
+3b2c328), at every stage compared, down to an equal final DEF (apart from
+its date), netlist and database file (run record release-2).
 
-![release 1.2 candidate with its spare cell groups (red)](runs/spare_cells.png)
+![release 1.2 with its spare cell groups (red)](runs/spare_cells.png)
 
 Commands of release 1.2:
 
@@ -198,9 +215,10 @@ commits, each in a clean clone with the locked limits beside it:
 |---------|---------|----------------------------------|------------------------------------------------------|
 | 1.0     | 8fa6cc6 | `make signoff NUM_CORES=8`       | 1.0 from synthesis to GDS, its sign-off and own scripts |
 | 1.1     | 8f2000e | `make release-1.1 NUM_CORES=8`   | 1.0 as above, the ECO with its sign-off, views and `--release` (about three hours) |
+| 1.2     | 3b2c328 | `make release NUM_CORES=8`       | 1.2 from synthesis to GDS, its sign-off with the goals, own scripts, views, readback, pins check and `--release` (about two and a half hours) |
 
-Release notes are in `doc/release.rst`, and the records in `runs/eco-7.rst`
-and `runs/views-4.rst`. The new cells of the ECO (red) sit by each lane's
+Release notes are in `doc/release.rst`, and the records of 1.1 in
+`runs/eco-7.rst` and `runs/views-4.rst`. The new cells of the ECO (red) sit by each lane's
 soft-bit registers:
 
 ![ECO cells](runs/eco_cells.png)
@@ -223,7 +241,10 @@ The views of release 1.1 were written by `make eco-views` in the checkout
 of 8f2000e and read back against the ECO database. In run eco-7 they
 passed, with 115 figures at each corner and 1.6 ps at most from flat timing
 (run record views-4). On main, `make views` and `make views-check` serve the
-flow's own final database. The views are built, not committed. The integration
+flow's own final database; in run release-2 they gave release 1.2's views,
+with 115 figures at each corner and 1.7 ps at most from flat timing. Each
+corner's model is written in an OpenROAD session of its own, with only that
+corner loaded. The views are built, not committed. The integration
 notes for the lane integrators are in `doc/integration.rst` (section 2.2
 gives each release's clock arrivals), and the ring register map is section
 3 of `doc/interface.rst`.
@@ -248,8 +269,9 @@ scan flop swap, power grid, global placement and the spare cells, checks
 that database (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, floorplan, scan targets and spare cells) and
 runs `signoff run --early` on it. `.ci/run` calls it. A clean
-clone of commit e9ce51b took 20.8 minutes with an empty HOME on 8 threads,
-beside the own scripts of a release run.
+clone of commit 3a5c097 took 15.6 minutes with an empty HOME on 8 threads,
+beside the final report and sign-off of a release run; the later commits
+change documents, records and pictures only.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
