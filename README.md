@@ -269,9 +269,9 @@ scan flop swap, power grid, global placement and the spare cells, checks
 that database (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, floorplan, scan targets and spare cells) and
 runs `signoff run --early` on it. `.ci/run` calls it. A clean
-clone of commit 3a5c097 took 15.6 minutes with an empty HOME on 8 threads,
-beside the final report and sign-off of a release run; the later commits
-change documents, records and pictures only.
+clone of commit 5c0fa3b took 16.8 minutes with an empty HOME on 8 threads
+(and one of 3a5c097 15.6 minutes, beside the final stages of a release
+run); the commit after 5c0fa3b changes this paragraph only.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
