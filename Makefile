@@ -214,6 +214,7 @@ CI_DB          := $(FLOW_DIR)/3_1b_spare_cells.odb
 
 # CI stops after global placement and the spare cells to stay near 20
 # minutes. Its own checks and the early sign-off run read that database.
+# The patched copy of release 1.3 then runs its bench, coverage and mutants.
 ci: $(CI_DB)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) CHECK_MODE=func \
@@ -225,6 +226,7 @@ ci: $(CI_DB)
 	BUILD_DIR=$(FLOW_DIR) CHECK_DB=$(CI_DB) \
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_spares.log scripts/check_spares.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB)
+	$(MAKE) --no-print-directory ci-eco
 
 # Each check must fail on a database or SDC spoiled on purpose
 check-negative: place
@@ -366,3 +368,218 @@ $(BUILD)/spare_cells.png: $(FLOW_DIR)/6_final.def flow/cell_image.py flow/png_pa
 	$(PYTHON_EXE) flow/cell_image.py --def $(FLOW_DIR)/6_final.def --lef $(CELL_LEFS) \
 	  --pattern 'spare_*' --output $(REPORT_DIR)/spare_cells_full.png
 	python3 flow/png_palette.py $(REPORT_DIR)/spare_cells_full.png $@
+
+# ============================================================================
+# Release 1.3 metal-only ECO
+# ============================================================================
+
+# The WINDOW clamp of release 1.3 is wired from the spare cells of release
+# 1.2's final database. No cell is added, removed, moved or resized, and
+# only the edited nets are routed again, on M2 to M5, with every other wire
+# held. The copy of the repository that eco/eco.mk assembles carries the
+# patched RTL, model, cases and documents, and judges the result.
+ECO_DIR    ?= $(BUILD)/release_1_3
+ECO_SRC    := $(ECO_DIR)/src
+ECO_BUILD  := $(ECO_DIR)/build
+ECO_FLOW   := $(ECO_BUILD)/eco
+ECO_STAMPS := $(ECO_FLOW)/stamps
+ECO_LOGS   := $(ECO_FLOW)/logs
+ECO_RUN    := BUILD_DIR=$(ECO_FLOW) $(TIMED)
+
+# The ECO stages take their own thread count, so that they can be tried
+# beside the flow without touching its stamps
+ECO_THREADS  ?= $(NUM_CORES)
+ECO_OPENROAD := $(NO_RANDOMIZE) openroad -no_init -exit -threads $(ECO_THREADS)
+ECO_PYTHON   := $(NO_RANDOMIZE) openroad -python -no_init -exit -threads $(ECO_THREADS)
+export ECO_PYTHON
+ECO_CONFIG := signoff/cuitzeo_mnc_eco.toml
+ECO_LEFS   := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+              '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef'
+
+.PHONY: eco-layout eco-signoff eco-own-checks eco-paths eco-masks eco-masks-negative \
+        eco-views eco-views-check identity-1.2 release-1.3
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# The start database is release 1.2's final one, copied only when its
+# content differs
+$(ECO_STAMPS)/start: $(FLOW_DIR)/6_final.odb FORCE
+	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS) $(ECO_FLOW)/reports
+	cmp -s $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_start.odb || cp $(FLOW_DIR)/6_final.odb $(ECO_FLOW)/eco_start.odb
+	cmp -s $(REPORT_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt || cp $(REPORT_DIR)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	$(call stamp,$(ECO_FLOW)/eco_start.odb $(ECO_FLOW)/scan_chains.txt,start)
+
+# eco_stage: name, output, command, stamp inputs, previous stamp
+define eco_stage
+$(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(5) FORCE
+	$$(call stamp,$(4) $(STAGE_COMMON) $(ECO_STAMPS)/$(5),$(ECO_THREADS))
+
+$(ECO_FLOW)/$(2): $(ECO_STAMPS)/$(1)
+	rm -f $(ECO_LOGS)/$(1).time
+	ECO_START=$(ECO_FLOW)/eco_start.odb $(ECO_RUN) $(ECO_LOGS)/$(1).time $(3) > $(ECO_LOGS)/$(1).out 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/$(1).out; exit 1; }
+	grep -h '^eco_spares\|^final:' $(ECO_LOGS)/$(1).out | grep -v ' on \| moves to \| shapes$$$$' | tail -12
+	touch $$@
+endef
+
+$(eval $(call eco_stage,eco_edit,eco_edit.odb,$(ECO_OPENROAD) -log $(ECO_LOGS)/eco_edit.log flow/eco_spares.tcl,flow/eco_spares.tcl,start))
+ECO_ROUTE_SCRIPTS := flow/eco_spares_rounds.sh flow/eco_spares_route.py flow/eco_spares_wires.py
+
+$(eval $(call eco_stage,eco_route,6_1_fill.odb,flow/eco_spares_rounds.sh,$(ECO_ROUTE_SCRIPTS),eco_edit))
+$(eval $(call eco_stage,6_final,6_final.odb,$(ECO_OPENROAD) -log $(ECO_LOGS)/6_final.log flow/final.tcl,flow/final.tcl $(TREE_COMMON),eco_route))
+
+$(ECO_FLOW)/6_1_fill.odb: | $(ECO_FLOW)/eco_edit.odb
+$(ECO_FLOW)/6_final.odb: | $(ECO_FLOW)/6_1_fill.odb
+
+$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef: $(ECO_FLOW)/6_final.odb
+	@test -f $@
+
+$(ECO_STAMPS)/6_gds: $(ECO_STAMPS)/6_final FORCE | $(ECO_FLOW)/6_final.odb
+	$(call stamp,flow/gds.py $(ECO_STAMPS)/6_final,$(GDS_EMPTY_OK))
+
+$(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/6_gds | $(ECO_FLOW)/6_final.def
+	rm -f $(ECO_LOGS)/6_gds.time
+	$(TIMED) $(ECO_LOGS)/6_gds.time $(PYTHON_EXE) flow/gds.py --def $(ECO_FLOW)/6_final.def \
+	  --top cuitzeo_mnc --output $@ --allow-empty '$(GDS_EMPTY_OK)' > $(ECO_LOGS)/6_gds.log
+	tail -1 $(ECO_LOGS)/6_gds.log
+
+eco-layout: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.spef
+
+# Used spares (red, framed) and the other spares (orange) over the routed
+# design, for the run record
+$(ECO_FLOW)/eco_spares.png: $(ECO_FLOW)/6_final.def flow/cell_image.py flow/png_palette.py
+	$(PYTHON_EXE) flow/cell_image.py --def $(ECO_FLOW)/6_final.def --lef $(ECO_LEFS) \
+	  --pattern 'spare_*' --names $(ECO_FLOW)/eco_spares_used.txt --output $(ECO_FLOW)/reports/eco_spares_full.png
+	python3 flow/png_palette.py $(ECO_FLOW)/reports/eco_spares_full.png $@
+
+# ----------------------------------------------------------------------------
+# Release 1.2 identity
+# ----------------------------------------------------------------------------
+
+# The rebuilt final database must be release 1.2's as handed off in run
+# release-2: the DEF apart from its date, the netlist and the database
+RELEASE_1_2_HASHES ?= runs/release_1_2.sha256
+
+identity-1.2: $(FLOW_DIR)/6_final.odb
+	{ echo "6_final.def $$(grep -v '^DATE' $(FLOW_DIR)/6_final.def | sha256sum | cut -c1-16)"; \
+	  echo "6_final.v $$(sha256sum < $(FLOW_DIR)/6_final.v | cut -c1-16)"; \
+	  echo "6_final.odb $$(sha256sum < $(FLOW_DIR)/6_final.odb | cut -c1-16)"; } > $(REPORT_DIR)/identity_1_2.txt
+	cat $(REPORT_DIR)/identity_1_2.txt
+	if diff <(grep -v '^#' $(RELEASE_1_2_HASHES)) $(REPORT_DIR)/identity_1_2.txt; then \
+	  echo "CHECK identity_1_2: PASS"; else echo "CHECK identity_1_2: FAIL"; exit 1; fi
+# ----------------------------------------------------------------------------
+# ECO sign-off
+# ----------------------------------------------------------------------------
+
+# The configuration is judged in the patched copy, whose design.json, RTL
+# and test cases are those of release 1.3, and whose synthesis is the
+# resynthesized patched RTL. RECORD=1 writes the copy's runs/signoff.csv,
+# whose ECO rows are then taken into the repository.
+ECO_SIGNOFF_OUT ?= build/signoff/cuitzeo_mnc_eco
+
+eco-signoff: eco-layout eco-synth
+	status=0; \
+	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) \
+	  $(if $(filter 1,$(RECORD)),--record)) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The own scripts on the ECO database, with the spare check in its ECO mode
+eco-own-checks:
+	CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECK_SPARES_ECO=1 \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) own-checks FINAL_DB=build/eco/6_final.odb \
+	  FINAL_NETLIST=build/eco/6_final.v RESET_FINAL=build/eco/6_final.v \
+	  SCAN_CHAINS=build/eco/scan_chains.txt HOLD_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef
+
+# Worst setup and hold paths into the changed registers and through the used
+# spares, before the ECO on release 1.2's sign-off parasitics and after it on
+# the ECO's own
+eco-paths:
+	status=0; \
+	for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  for side in before after; do \
+	    if [ $$side = before ]; then db=$(ECO_FLOW)/eco_start.odb; spef=$(PARASITICS_DIR)/$$upper.spef; spares=; \
+	    else db=$(ECO_FLOW)/6_final.odb; spef=$(ECO_SRC)/$(ECO_SIGNOFF_OUT)/parasitics/$$upper.spef; \
+	      spares=$(ECO_FLOW)/eco_spares.txt; fi; \
+	    PATHS_DB=$$db PATHS_SPEF=$$spef PATHS_CORNER=$$corner PATHS_LABEL=$$side \
+	      PATHS_REGISTERS=$(ECO_FLOW)/eco_registers.txt PATHS_SPARES=$$spares \
+	      $(OPENROAD) -log $(ECO_FLOW)/reports/eco_paths_$${side}_$$corner.log scripts/report_eco_paths.tcl \
+	      > /dev/null || status=1; \
+	  done; \
+	done; \
+	grep -h '^ECOPATH' $(ECO_FLOW)/reports/eco_paths_*.log | tee $(ECO_FLOW)/reports/eco_paths.txt; \
+	test $$(grep -c '^ECOPATH' $(ECO_FLOW)/reports/eco_paths.txt) -eq 36 || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Mask table
+# ----------------------------------------------------------------------------
+
+# Release 1.2's and 1.3's GDS compared layer by layer. The plan lets M1 to
+# M5 and the vias between them change; any other layer that differs, any
+# layer below the lowest changed metal, or any cell instance moved fails.
+ECO_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5
+
+eco-masks: $(ECO_FLOW)/6_final.gds
+	set -o pipefail; $(PYTHON_EXE) scripts/mask_table.py --old $(FLOW_DIR)/6_final.gds --new $(ECO_FLOW)/6_final.gds \
+	  --allowed $(ECO_LAYERS) --out $(ECO_FLOW)/reports/mask_table.tsv | tee $(ECO_FLOW)/reports/mask_table.txt
+
+# The table must fail on copies of the ECO's GDS with one cell moved and
+# with one M6 wire lengthened, each for its own reason
+eco-masks-negative: $(ECO_FLOW)/6_final.gds
+	mkdir -p $(ECO_FLOW)/negative
+	for fault in move m6_wire; do \
+	  $(PYTHON_EXE) scripts/mask_spoil.py --input $(ECO_FLOW)/6_final.gds \
+	    --output $(ECO_FLOW)/negative/$$fault.gds --fault $$fault || exit 1; \
+	  if $(PYTHON_EXE) scripts/mask_table.py --old $(FLOW_DIR)/6_final.gds --new $(ECO_FLOW)/negative/$$fault.gds \
+	       --allowed $(ECO_LAYERS) --out $(ECO_FLOW)/negative/$$fault.tsv > $(ECO_FLOW)/negative/$$fault.log 2>&1; then \
+	    echo "MISS: the mask table passed on $$fault"; exit 1; \
+	  fi; \
+	done
+	grep -m1 '^INSTANCE moved' $(ECO_FLOW)/negative/move.log
+	grep -m1 '^mask_table: FAIL M6 60/0 differs' $(ECO_FLOW)/negative/m6_wire.log
+	@echo "CHECK mask_negative: PASS"
+
+# ----------------------------------------------------------------------------
+# Views of release 1.3
+# ----------------------------------------------------------------------------
+
+# The corners' models are written side by side, one thread each, and read
+# back against sign-off's parasitics of the ECO
+eco-views: eco-layout
+	$(MAKE) --no-print-directory -j3 views VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check VIEW_DIR=$(ECO_FLOW) \
+	  VIEWS_PARASITICS=$(ECO_SRC)/$(ECO_SIGNOFF_OUT)/parasitics
+	$(MAKE) --no-print-directory pins-check VIEW_DIR=$(ECO_FLOW) VIEW_STAMP=$(ECO_STAMPS)/6_final
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+
+# Release 1.2 rebuilt with its own release run and shown equal to run
+# release-2, the window check on both netlists, the ECO with its sign-off
+# and own scripts, its paths, picture and masks, the views of the ECO
+# database and their readback, and the release run of the ECO
+# configuration. Every step runs, and the target fails if any of them did.
+release-1.3:
+	status=0; \
+	$(MAKE) --no-print-directory release RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory identity-1.2 || status=1; \
+	$(MAKE) --no-print-directory eco-registers || status=1; \
+	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
+	$(MAKE) --no-print-directory eco-window-check || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-masks-negative || status=1; \
+	$(MAKE) --no-print-directory $(ECO_FLOW)/eco_spares.png || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
+	(cd $(ECO_SRC) && signoff run $(ECO_CONFIG) --release --out build/signoff/release) || status=1; \
+	exit $$status
+
+include eco/eco.mk

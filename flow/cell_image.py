@@ -18,7 +18,16 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--pattern", default="spare_*")
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=600)
+parser.add_argument("--names", help="file of instance names drawn as used, each with a frame")
+parser.add_argument("--frame", type=float, default=3.0, help="half size of a used cell's frame in um")
 arguments = parser.parse_args()
+
+used = set()
+if arguments.names:
+    with open(arguments.names) as file:
+        used = {line.split()[0] for line in file if line.strip() and not line.startswith("#")}
+    if not used:
+        raise SystemExit(f"cell_image: {arguments.names} names no instance")
 
 # Cell sizes
 sizes = {}
@@ -44,9 +53,11 @@ placement = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-
 layout = db.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("cells")
-layers = {name: layout.layer(index, 0) for index, name in enumerate(["die", "macro", "cell", "fill", "new"], 1)}
+kinds = ["die", "macro", "cell", "fill", "new", "used", "frame"]
+layers = {name: layout.layer(index, 0) for index, name in enumerate(kinds, 1)}
 top.shapes(layers["die"]).insert(db.Box(*die))
 found = 0
+used_found = set()
 for entry in section.split(";"):
     match = placement.match(entry)
     if not match:
@@ -57,7 +68,14 @@ for entry in section.split(";"):
     width, height = sizes[master]
     box = db.Box(int(x), int(y), int(x) + round(width * units), int(y) + round(height * units))
     name = name.replace("\\", "")
-    if fnmatch.fnmatch(name, arguments.pattern):
+    if name in used:
+        kind = "used"
+        used_found.add(name)
+        half = round(arguments.frame * units)
+        centre = box.center()
+        frame = db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half)
+        top.shapes(layers["frame"]).insert(frame)
+    elif fnmatch.fnmatch(name, arguments.pattern):
         kind = "new"
         found += 1
     elif master.startswith("fakeram"):
@@ -67,8 +85,10 @@ for entry in section.split(";"):
     else:
         kind = "cell"
     top.shapes(layers[kind]).insert(box)
-if found == 0:
+if found == 0 and not used:
     raise SystemExit(f"cell_image: no cell matches {arguments.pattern}")
+if used - used_found:
+    raise SystemExit(f"cell_image: not placed in the DEF: {' '.join(sorted(used - used_found))}")
 
 # Rendering
 view = lay.LayoutView()
@@ -77,15 +97,18 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
-colours = {"die": 0x000000, "macro": 0x9fb7d0, "cell": 0xc8c8c8, "fill": 0xeeeeee, "new": 0xd0021b}
+colours = {"die": 0x000000, "macro": 0x9fb7d0, "cell": 0xc8c8c8, "fill": 0xeeeeee, "new": 0xf5a623,
+           "used": 0xd0021b, "frame": 0xd0021b}
 for name, layer in layers.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(layers).index(name) + 1}/0@1"
     properties.fill_color = colours[name]
     properties.frame_color = colours[name]
-    properties.dither_pattern = 0 if name in ("new", "cell", "macro") else 1
+    properties.dither_pattern = 0 if name in ("new", "cell", "macro", "used") else 1
+    if name == "frame":
+        properties.width = 2
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 height = round(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
 view.save_image(arguments.output, arguments.width, height)
-print(f"cell_image: {found} cells of {arguments.pattern} drawn in {arguments.output}")
+print(f"cell_image: {found} cells of {arguments.pattern} and {len(used_found)} used cells drawn in {arguments.output}")

@@ -8,6 +8,11 @@ source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$::build_dir/3_1b_spare_cells.odb"}]
 
+# After a metal-only ECO, spares that drive a net and tie cells that feed
+# the design are reported as used, and the reach of the unused groups is
+# reported without a bar
+set eco_mode [expr {[info exists ::env(CHECK_SPARES_ECO)] && $::env(CHECK_SPARES_ECO)}]
+
 set ::failures 0
 proc fail {message} {
   puts "FAIL: $message"
@@ -74,15 +79,33 @@ dict for {inst group} $spares {
 # port, chain or register of the design through them
 set tie_outputs 0
 set tied_inputs 0
+set used [dict create]
+set used_groups [dict create]
 dict for {inst group} $spares {
   set name [$inst getName]
   set ties [list [$block findInst ${group}_tiehi] [$block findInst ${group}_tielo]]
+  set spare_used 0
+  if {$eco_mode && $inst ni $ties} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set spare_used 1
+      }
+    }
+  }
+  if {$spare_used} {
+    dict set used $inst $group
+    dict set used_groups $group 1
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set pin "$name/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$inst ni $ties} {
+        if {$spare_used} {
+          puts "used spare $name ([[$inst getMaster] getName], $group) drives [$net getName]"
+          continue
+        }
         check {$net eq "NULL"} "$pin drives [expr {$net eq "NULL" ? "" : [$net getName]}]"
         continue
       }
@@ -93,8 +116,15 @@ dict for {inst group} $spares {
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {$load_inst eq $inst} continue
+        set load_pin "[$load_inst getName]/[[$load getMTerm] getName]"
+        if {$eco_mode && ![dict exists $spares $load_inst]} {
+          puts "used tie [$inst getName] ($group) feeds $load_pin"
+          dict set used $inst $group
+          dict set used_groups $group 1
+          continue
+        }
         check {[dict exists $spares $load_inst] && [dict get $spares $load_inst] eq $group} \
-          "tie net [$net getName] feeds [$load_inst getName]/[[$load getMTerm] getName] outside $group"
+          "tie net [$net getName] feeds $load_pin outside $group"
       }
       continue
     }
@@ -110,6 +140,8 @@ dict for {inst group} $spares {
     }
     if {$driver ne "" && $driver in $ties} {
       incr tied_inputs
+    } elseif {$spare_used} {
+      puts "used spare input $pin on [$net getName]"
     } else {
       fail "$pin is on [$net getName], not on a tie cell of $group"
     }
@@ -229,6 +261,60 @@ if {[llength $group_centres]} {
   check {$out_of_reach == 0} "$out_of_reach registers lie farther than $spare_reach um from a spare group"
 } else {
   fail "$registers registers have no spare group within reach"
+}
+
+# ----------------------------------------------------------------------------
+# Coverage left after an ECO
+# ----------------------------------------------------------------------------
+
+# Distance from each register to the nearest group that has no used cell.
+# A register beyond the reach is reported, not failed.
+if {$eco_mode} {
+  puts [format "spares used %d in %d groups: %s" [dict size $used] [dict size $used_groups] \
+    [join [lsort [dict keys $used_groups]] " "]]
+  set free_centres {}
+  foreach entry $group_centres {
+    if {![dict exists $used_groups [lindex $entry 0]]} {
+      lappend free_centres $entry
+    }
+  }
+  set farthest_free 0.0
+  set farthest_free_register ""
+  set beyond_free 0
+  set beyond_lines {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $spares $inst]} continue
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    lassign [centre [$inst getBBox]] x y
+    set nearest ""
+    foreach entry $free_centres {
+      lassign $entry group group_x group_y
+      set distance [expr {(abs($x - $group_x) + abs($y - $group_y)) / $dbu}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_group $group
+      }
+    }
+    if {$nearest eq ""} continue
+    if {$nearest > $farthest_free} {
+      set farthest_free $nearest
+      set farthest_free_register "[$inst getName] ($nearest_group)"
+    }
+    if {$nearest > $spare_reach} {
+      incr beyond_free
+      lappend beyond_lines [format "%-48s %8.2f %s" [$inst getName] $nearest $nearest_group]
+    }
+  }
+  set coverage [open $::report_dir/spare_coverage.txt w]
+  puts $coverage [format "# %-46s %8s %s" register um "nearest unused group"]
+  foreach line $beyond_lines {
+    puts $coverage $line
+  }
+  close $coverage
+  puts [format "unused groups %d, largest distance to an unused group %.2f um at %s, %d registers beyond %s um (listed in %s)" \
+    [llength $free_centres] $farthest_free $farthest_free_register $beyond_free $spare_reach \
+    $::report_dir/spare_coverage.txt]
+  check {[dict size $used] > 0} "no spare is used, though the check runs after an ECO"
 }
 
 # ----------------------------------------------------------------------------
