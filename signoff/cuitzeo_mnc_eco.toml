@@ -56,13 +56,14 @@ max    = 0
 figure = "nets_rerouted"
 max    = 35
 
-# Release 1.2's power goal, and its cell area exactly, since the spares
-# were counted in release 1.2 already
+# Release 1.2's power goal, and its cell area of 8,831.35386 um2 (run
+# release-2), since the spares were counted there already. The band of
+# 0.0001 um2 is far below the smallest cell, so it holds the area equal.
 [[goal]]
 figure = "power_mw"
 max    = 49.2
 
 [[goal]]
 figure = "cell_area_um2"
-min    = 8831.35
-max    = 8831.35
+min    = 8831.3538
+max    = 8831.3539
