@@ -387,11 +387,13 @@ ECO_LOGS   := $(ECO_FLOW)/logs
 ECO_RUN    := BUILD_DIR=$(ECO_FLOW) $(TIMED)
 
 # The ECO stages take their own thread count, so that they can be tried
-# beside the flow without touching its stamps
+# beside the flow without touching its stamps. Their commands go to their
+# own recipes only: an exported variable enters the environment of every
+# stage of the flow, and the tree repair stage's result follows the heap
+# layout, which the environment shifts.
 ECO_THREADS  ?= $(NUM_CORES)
 ECO_OPENROAD := $(NO_RANDOMIZE) openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_PYTHON   := $(NO_RANDOMIZE) openroad -python -no_init -exit -threads $(ECO_THREADS)
-export ECO_PYTHON
 ECO_CONFIG := signoff/cuitzeo_mnc_eco.toml
 ECO_LEFS   := '$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
               '$(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef'
@@ -418,7 +420,8 @@ $(ECO_STAMPS)/$(1): $(ECO_STAMPS)/$(5) FORCE
 
 $(ECO_FLOW)/$(2): $(ECO_STAMPS)/$(1)
 	rm -f $(ECO_LOGS)/$(1).time
-	ECO_START=$(ECO_FLOW)/eco_start.odb $(ECO_RUN) $(ECO_LOGS)/$(1).time $(3) > $(ECO_LOGS)/$(1).out 2>&1 \
+	ECO_START=$(ECO_FLOW)/eco_start.odb ECO_PYTHON='$(ECO_PYTHON)' $(ECO_RUN) $(ECO_LOGS)/$(1).time $(3) \
+	  > $(ECO_LOGS)/$(1).out 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/$(1).out; exit 1; }
 	grep -h '^eco_spares\|^final:' $(ECO_LOGS)/$(1).out | grep -v ' on \| moves to \| shapes$$$$' | tail -12
 	touch $$@
