@@ -758,11 +758,68 @@ A metal-only change uses a group as follows:
 4. Destroy the wires of every touched net, route them incrementally, and
    keep every base layer and the other nets' masks unchanged.
 5. Run the block's sign-off, and the project's own scripts, on the changed
-   database. ``scripts/check_spares.tcl`` judges spares in their unused state,
-   so a group that an ECO uses is expected to fail it and must be named in
-   the change's record.
+   database. ``scripts/check_spares.tcl`` judges spares in their unused state.
+   With ``CHECK_SPARES_ECO=1`` it reports the spares and ties that drive the
+   design as used, and lists the registers that lie more than 25 um from a
+   group with no used cell, without failing on them.
+
+Release 1.3 (section 11) made its change this way, by ``flow/eco_spares.tcl``
+and ``flow/eco_spares_rounds.sh``.
 
 The spares are LVT cells, so a change of threshold voltage on a spare is not
 a metal-only change.
 
 .. include:: spare_groups.rst
+
+11. Release 1.3
+===============
+
+Release 1.3 differs from release 1.2 in one register rule and in metal
+only. A WINDOW write outside 8 to 64 is clamped to the nearer bound (0 to 7
+give 8, 65 to 255 give 64) and commits as a write of that bound, with its
+configuration transfer and window restart. Release 1.2 rejects such a
+write, keeps the old window and sends nothing to the core. In both releases
+the write sets ``window_rejected`` (status bit 3), which a write of 1
+clears, so firmware that reads status bit 3 after a WINDOW write learns
+that the value was out of range, and from release 1.3 reads back the bound
+that was applied. The register map and the status table of the patched
+interface specification give the rule of each release.
+
+The table below gives the masks of release 1.3 against release 1.2 (run
+release-3). Every other mask, the base layers, V0, V5 and M6 to M9 among
+them, is release 1.2's.
+
+======== ======================================= ==============================
+Mask     Release 1.3                              Shapes, 1.2 to 1.3
+======== ======================================= ==============================
+M1       re-cut: V1 landings on cell pins         1,477,484 to 1,477,490
+V1       re-cut                                   2,236,596 to 2,236,602
+M2       re-cut                                   919,491 to 919,719
+V2       re-cut                                   393,766 to 393,913
+M3       re-cut                                   663,798 to 664,166
+V3       re-cut                                   65,333 to 65,427
+M4       re-cut                                   110,671 to 110,829
+V4       re-cut                                   42,227 to 42,235
+M5       re-cut                                   40,323 to 40,335
+======== ======================================= ==============================
+
+The outline, the pins and their order, the clock tree, every cell and its
+place are those of release 1.2, so the abstract has the same pins, and the
+clock arrivals and port budgets of sections 2 and 3 stand. The views of release 1.3 are the files of section 9, written by ``make
+eco-views`` beside the ECO database in ``build/release_1_3/build/eco/`` and
+read back by ``make eco-views-check`` (run release-3: 115 figures at each
+corner, within 1.7 ps of flat timing, and the abstract's 279 pins equal to
+release 1.1's). A chip that holds release 1.2 takes the new GDS, netlist,
+SPEF and models of release 1.3, and re-cuts the masks above.
+
+Release 1.3 used nine spares and one tie cell in the groups
+``spare_r9_c2`` (seven cells and its TIELO) and ``spare_r8_c2`` (an AO22 and
+a NOR2), by the ring's register file near the north edge of the core. The
+used spares keep dont_touch. The other 52 groups are untouched, and every
+register still lies within 22.52 um of some group. Counting only the
+untouched groups, 343 registers lie more than 25 um from one (47.95 um at
+most, ``u_control.timer_count[0]`` to ``spare_r9_c0``); they are the
+registers around the two used groups, which keep four spare cells
+(``spare_r9_c2``: XOR2, BUFx2, BUFx4 and the flop) and nine
+(``spare_r8_c2``) for a later change.
+

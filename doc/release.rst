@@ -433,3 +433,225 @@ these:
 - The hold-buffer classes split scan inputs by the mode of lower slack. The
   clock path of a scan input is the same in both modes, so every scan-input
   buffer is classed as shift.
+
+6. Release 1.3
+==============
+
+6.1 Change
+----------
+
+From release 1.3 a WINDOW write outside 8 to 64 is clamped to the nearer
+bound, so that 0 to 7 give 8 and 65 to 255 give 64, in place of being
+rejected. The clamped value commits exactly as a write of that bound would,
+with its configuration transfer and window restart, and the write still
+sets ``window_rejected`` (status bit 3), which a write of 1 clears. A
+window that the chip's firmware computes from the link and that falls
+outside the range then leaves the lane at the nearest legal window, not at
+its previous one. Every other function is that of release 1.2.
+
+Release 1.3 is the first change made in metal only. Every cell of release
+1.2, fill and ties included, keeps its master, place and orientation, and
+the change is wired from the spare cells. Main's RTL, model, cases and flow
+stay those of release 1.2, so ``make release`` still rebuilds 1.2. The
+ring RTL, the model, the ``window`` case and the documents of 1.3 stand as
+patches in ``eco/``, which ``make eco-source`` applies to a copy of the
+repository, where the patched case generator writes the copy's cases. The
+patched interface specification (section 3.3) and block specification
+(section 7.1) give the rule of each release.
+
+6.2 ECO
+-------
+
+The register comparison of the two RTL trees (``make eco-registers``)
+found nine register bits whose next state changes, ``u_ring.window[6:0]``,
+``u_ring.gathered_restart`` and ``u_ring.transfer_dirty``, and the enable of
+the clock gate ``u_ring.u_gate_registers``. In release 1.2's final netlist
+all of them read the output of one OR3, the inverted commit, whose inputs
+are the inverted staged flag, the inverted write strobe and the inverted
+range check. ``flow/eco_spares.tcl`` finds that logic by structure and
+makes the edit planned in run record release-3. The OR3's range input goes
+to a spare tie-low cell, and each window bit's data pin takes the clamped
+bit from spare gates. The table below lists the spares used, each the free
+spare nearest to the cells that it connects (positions in um from the
+die's lower left corner).
+
+============== ======== ======================= ========= ========= =====================================
+Gate           Function Spare                   x         y         Output drives
+============== ======== ======================= ========= ========= =====================================
+clamp_6        NAND2    spare_r9_c2_nand2         46.332   186.705  window bit 6 mux, clamp_3
+low_nonzero    INVx4    spare_r9_c2_inv_x4        46.548   186.435  clamp_3
+clamp_3        AOI21    spare_r9_c2_aoi21         47.250   186.705  window bit 3 mux
+hold_4_n       OAI21    spare_r9_c2_oai21         47.790   186.705  hold_4
+hold_4         INVx1    spare_r9_c2_inv_x1        46.197   186.435  window bit 4 hold gate (AO21 B)
+clamp_0        AO22     spare_r9_c2_ao22          47.817   186.975  window bit 0 mux
+clamp_1        NOR2     spare_r9_c2_nor2          46.764   186.705  window bit 1 mux
+clamp_2        AO22     spare_r8_c2_ao22          47.817   167.535  window bit 2 mux
+clamp_5        NOR2     spare_r8_c2_nor2          46.764   167.265  window bit 5 mux
+commit_tie     TIELO    spare_r9_c2_tielo         45.981   186.705  commit OR3, range input
+============== ======== ======================= ========= ========= =====================================
+
+The inverters of bits 0 to 3 and 5 and bit 4's AND3, which the change
+bypasses, stay in place with their inputs as they were; four of them now
+drive nothing. The 29 nets whose pins changed lost their wires and were
+routed on M2 to M5 in a scratch session in which every other net was
+special wiring, so that the router could not move it. The detailed
+router's rule check among the regular wires found a corner-spacing marker
+after the first and the second round, each between a new route and a held
+net, and both held nets were routed with the edited nets in the next
+round. Their wires came back unchanged, and sign-off counted 29 nets
+rerouted. No cell was added, removed, moved or resized.
+
+6.3 Masks
+---------
+
+``scripts/mask_table.py`` compared the GDS of release 1.2 and 1.3 layer by
+layer (43 layers) and the placed cells of the top cell. The layers that
+differ are listed below. Every other layer, the cell layers, V0, V5 and M6
+to M9 among them, is identical, and all 406,445 placed cells are in the
+same places. The table fails on a copy of the GDS with one cell moved by one
+site and on one with an M6 wire lengthened (``make eco-masks-negative``).
+
+The table below gives the layers that differ (run release-3, release 1.2
+of the same run against 1.3). Shapes are counted in the flattened top cell,
+and the XOR area is that of the merged geometry.
+
+============ ======= ============= ============= ============
+Layer        GDS     Shapes in 1.2 Shapes in 1.3 XOR (um2)
+============ ======= ============= ============= ============
+M1           19/0    1,477,484     1,477,490     0.0036
+V1           21/0    2,236,596     2,236,602     0.0259
+M2           20/0    919,491       919,719       0.9699
+V2           25/0    393,766       393,913       0.0969
+M3           30/0    663,798       664,166       3.1285
+V3           35/0    65,333        65,427        0.0406
+M4           40/0    110,671       110,829       1.4436
+V4           45/0    42,227        42,235        0.0046
+M5           50/0    40,323        40,335        0.1265
+============ ======= ============= ============= ============
+
+The same table against run release-2's own GDS, the layout handed off as
+release 1.2, gives the same nine layers and figures, with every other layer
+and all placed cells identical (``scripts/mask_table.py`` run by hand on the
+two files).
+
+The masks to re-cut are those of M1 to M5 and V1 to V4. M1 changes only
+where a new V1 lands on a cell pin. The masks of V5, M6 to M9, V9 and the
+pad layer, and of every base layer, are release 1.2's.
+
+6.4 Run
+-------
+
+Release 1.3 is commit e0e03e2, made in run release-3. A clean clone of
+commit 8a06101 with the locked limits beside it and an empty HOME ran
+``make release-1.3 NUM_CORES=8 RECORD=1`` in one command. During its
+global route stage the clone was brought forward to e0e03e2, which changes
+only the ECO configuration's cell-area bound, so every ECO step ran at
+e0e03e2 and the run is not one commit from end to end. The run rebuilt
+release 1.2 and signed it off (SIGNOFF PASS, 28 passed, and ``--release``
+passed), compared it with run release-2, made the ECO, signed it off in the
+patched copy with ``--record`` (SIGNOFF PASS, 28 passed, lock N/A in the
+copy) and with ``--release`` (SIGNOFF PASS, 29 passed, goals 12 of 12 and record 18 of 18), and ran the own scripts, the window
+check on both netlists, the worst paths, the mask table and its spoiled
+inputs, the picture and the views with their readback. The target's exit
+status was 1, from ``identity-1.2`` alone.
+
+The rebuilt release 1.2 has run release-2's final DEF (ea00ad015b203f5d
+without the date), netlist and GDS, but another database file (35f095d6 for
+65e2767c). Commit 8a06101 exported a variable of the ECO stages from the
+Makefile, and with it in the environment the tree repair stage mirrored one
+AND3 the other way, which the global route stage put back. Repeating that
+stage from the same tree database with and without the variable gave the
+two databases. Commit 3fc9c2f passes the variable to the ECO recipes alone,
+and run rebuild-1, a clean clone of it, gave release-2's final DEF,
+netlist and database file again (it was stopped after its final stage). By
+the plan's rule, 1.3 is
+therefore not shown to be a metal-only change of the database file handed
+off as release 1.2, and that is a listed miss. Its masks are: the mask table
+against run release-2's own GDS changes M1 to M5 and V1 to V4 only.
+
+======================================== ============= ============
+Figure                                   1.2 (rebuilt) 1.3
+======================================== ============= ============
+setup at SS, func                        +11.5 ps      +11.5 ps
+setup at SS, shift                       +47.6 ps      +47.4 ps
+hold at FF, both modes                   +2.96 ps      +2.95 ps
+clock-pin slew at TT                     49.2 ps       49.2 ps
+signal slew                              306 ps        306 ps
+signal capacitance                       12.9 fF       12.9 fF
+IR drop, VDD and VSS                     1.42, 1.06%   1.42, 1.06%
+power on the workload                    47.4370 mW    47.4372 mW
+cell area                                8,831.35 um2  8,831.35 um2
+signal wire length                       376,552 um    376,775 um
+vias                                     607,247       607,502
+cells added, removed, moved, resized     -             0, 0, 0, 0
+nets rerouted                            -             29
+hold buffers                             1,086         1,086
+======================================== ============= ============
+
+The worst paths into the changed registers and through the used spares
+(``make eco-paths``) are given below, before the ECO on release 1.2's
+sign-off parasitics and after it on the ECO's own. The window registers
+are clocked by ``ring_clk`` at 10 ns, so setup keeps about 3.9 ns at SS.
+Hold at FF into the window register gained 4.4 ps, since the spare gates and
+their wires add delay to the data path.
+
+============================== ================================ ============ ============
+Check, corner                  Worst endpoint                   Before       After
+============================== ================================ ============ ============
+setup, SS, changed registers   clock gate enable, from          +3,912.1 ps  +3,911.5 ps
+                               ``ring_in_frame``
+setup, SS, through a spare     ``window[4]``, from              -            +4,130.5 ps
+                               ``ring_in_frame``
+hold, SS, changed registers    ``window[6]`` before,            +77.8 ps     +84.2 ps
+                               ``window[4]`` after
+setup, FF, changed registers   clock gate enable                +4,269.4 ps  +4,268.8 ps
+hold, FF, changed registers    ``window[6]`` before,            +33.8 ps     +38.2 ps
+                               ``window[4]`` after
+hold, FF, through a spare      ``window[4]``, two spares        -            +38.2 ps
+============================== ================================ ============ ============
+
+6.5 Views
+---------
+
+The views of release 1.3 are built in ``build/release_1_3/build/eco/`` of
+the checkout by ``make eco-views`` (the files of section 2), each corner's
+model in an OpenROAD session of its own with only that corner loaded, and
+``make eco-views-check`` read them back against the ECO's sign-off
+parasitics in run release-3: 115 figures at each of SS, TT and FF, the
+largest 1.7 ps from flat timing against a tolerance of 3 ps, and the
+abstract's 279 pins equal to release 1.1's. Since no cell, pin or clock
+buffer moved, the models' figures are those of the rebuilt release 1.2 to
+the digit printed (1.1 ps at SS and TT and 1.7 ps at FF in both
+readbacks).
+
+6.6 Known weaknesses
+--------------------
+
+The weaknesses of release 1.2 in section 5.6 stand. Release 1.3 adds these:
+
+- Run release-3 was not one commit from end to end, and its rebuild of
+  release 1.2 does not have the database file of run release-2 (section
+  6.4). Both are listed misses of release 1.3.
+- The tree repair stage follows the heap layout, which the process
+  environment shifts. A variable added to the environment of the flow's
+  recipes changed its database, so a release run must keep the environment
+  of the run that it repeats.
+- The scratch router of the ECO sees the held nets as special wiring and
+  does not judge corner spacing against them. The detailed router's rule
+  check on the regular wires after each round found two such markers, and
+  sign-off's routing check passed the result, but a rule that neither
+  check judges would not be found.
+- The spare check counts a group with one used cell as used, so 343
+  registers now lie more than 25 um from an untouched group (47.95 um at
+  most), though the two groups keep 13 unused logic cells between them.
+- The window check simulates both netlists with flop and clock-gate models
+  that update by nonblocking assignment, since Verilator raced on the kit's
+  own models. They were written from the kit's tables and are not proved
+  equal to them. Sign-off's gate simulation of the same cases, with its own
+  models, passed on the ECO netlist.
+- The ECO configuration is judged in the patched copy, which has no lock
+  folder beside it, so its lock check is N/A. ``signoff lock`` passes on
+  main, whose locked files the patches do not touch.
+- The four cells that the change bypasses stay in place and drive nothing.
+- The mutant that opens the history SRAM's clock gate on every valid cycle
+  still survives, in the copy's bench as on main.

@@ -66,3 +66,15 @@ repository, so the lock check is N/A there.
 The netlists have the same ports as the RTL, and the bench holds ``scan_en``
 and ``scan_in`` low. ``eco-window-check`` refuses a ``window`` case that
 switches ``test_mode``, so both netlists run in functional mode only.
+
+The metal-only ECO itself, its sign-off and the release run are targets of
+the Makefile, since they work on the flow's database rather than on the
+copy. ``make eco-layout`` wires the change from the spare cells of release
+1.2's final database (``flow/eco_spares.tcl``) and routes the edited nets
+with every other wire held (``flow/eco_spares_rounds.sh``), into
+``build/release_1_3/build/eco``. ``make eco-signoff`` runs
+``signoff/cuitzeo_mnc_eco.toml`` in the copy and the project's own scripts
+on the ECO database, ``make eco-masks`` compares the two GDS files layer by
+layer, ``make eco-paths`` reports the worst paths before and after, and
+``make release-1.3`` runs all of it, with release 1.2 rebuilt first.
+

@@ -44,6 +44,8 @@ recovery-1   3          sign-off, 1.2 try 1   +5.2      0.0       -0.6      0   
 release-1    3          release run of try 1  +5.2      0.0       -0.6      0          0      8,952
 recovery-2   3          sign-off, 1.2 try 2   +11.5     0.0       +3.0      0          0      8,831
 release-2    3          release run, 1.2      +11.5     0.0       +3.0      0          0      8,831
+release-3    3          release run, 1.3 ECO  +11.5     0.0       +3.0      0          0      8,831
+rebuild-1    3          final, 1.2 (stopped)  +11.5     0.0       +3.0      -          -      -
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -78,3 +80,11 @@ load and met every goal; its sign-off failed only on pending rows with
 nothing under them (recovery-2.rst). Run release-2 is the release run of
 release 1.2, a clean clone of the commit that removed those rows
 (release-2.rst).
+
+Run release-3 is the release run of release 1.3: it rebuilt release 1.2,
+made the metal-only ECO from the spare cells, and signed off both
+(release-3.rst, which also gives the trials on run release-2's database).
+Run rebuild-1 rebuilt release 1.2 from a clean clone of the commit that
+keeps the ECO stages' variable out of the flow's environment, to show that
+the rebuild gives run release-2's database file again (release-3.rst,
+section 3.1).

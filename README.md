@@ -17,7 +17,7 @@ in `doc/interface.rst`, and the plan review's findings with their tests in
 
 ## Targets and results
 
-Three releases stand. Release 1.0 is commit 8fa6cc6, with the RTL frozen at
+Four releases stand. Release 1.0 is commit 8fa6cc6, with the RTL frozen at
 commit 56f11f0; in run route-7, `make signoff NUM_CORES=8 RECORD=1` built it
 from a clean checkout of that commit, from synthesis to GDS, and ran the
 whole sign-off command and the project's own scripts. Release 1.1 is commit
@@ -35,39 +35,52 @@ that repeats, and spare cells, in the same outline and with the same pins
 (section "Release 1.2" below). In run release-2, `make release NUM_CORES=8
 RECORD=1` built it from a clean clone of that commit in one command, from
 synthesis to GDS, with the whole sign-off command and its goals, the own
-scripts, the views and `--release`. The table compares the specification's
-targets with those runs. Run records are in `runs/`.
+scripts, the views and `--release`.
 
-| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run release-2, commit 3b2c328 | Source          |
-|-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------------------------------|-----------------|
-| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +11.5 ps (met) | sign-off        |
-| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +47.6 ps (met) | sign-off        |
-| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | +3.0 ps at FF (met) | sign-off        |
-| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | +222.8 ps (met) | clock_targets   |
-| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | all 254, scan and reset registers included, within 20.6 ps (met) | sign-off clocks, path report (views-3, views-4) |
-| West input and east output registers among themselves, SS | within 30 ps | 8.0 ps (met)                 | 7.0 ps (met)                         | 31.8 ps (over; 28.3 ps in the path report; see below) | clock_targets   |
-| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | 49.2 ps (met) | sign-off        |
-| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | 306 ps, 12.9 fF (met) | sign-off        |
-| Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | 12 (met) | bench, workload |
-| Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | 454 in every run (met) | bench           |
-| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | 0 mismatches (met) | bench, stalls   |
-| Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | -15 to 15; saturation case among the bench runs (met) | bench, saturation |
-| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | core 129.6 x 194.4 um; the 279 pins of the abstract equal 1.1's (met) | layout_targets, frozen |
-| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | 26,334 um2 (met) | sign-off        |
-| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | 53.1% start (floorplan unchanged), 58.5% routed | place-3, sign-off |
-| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | 12.11% (met) | layout_targets  |
-| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | met | sign-off        |
-| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | 1.42% VDD, 1.06% VSS (met) | sign-off        |
-| DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | none (met) | sign-off        |
-| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met) | sign-off        |
-| ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | - | sign-off frozen, goals |
-| ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | - | sign-off frozen, goals |
-| ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | - | sign-off frozen |
-| Cell area (goal of 1.2: 2% below 1.1)     | <= 9,420 um2           | 9,573.8 um2                          | 9,610.3 um2                          | 8,831.4 um2, spare cells included (met) | sign-off goals  |
-| Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,086: 444 on scan inputs, 642 on data paths (met) | count_hold_buffers |
-| Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.5 um at most (met) | check_spares |
-| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 47.44 mW; goal 49.2 mW (met) | sign-off        |
-| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF PASS, 28 pass, 6 N/A; `--release` 29 pass | sign-off |
+Release 1.3 is commit e0e03e2: release 1.2 with a WINDOW write outside 8 to
+64 clamped to the nearer bound, made in metal only from the spare cells of
+release 1.2's routed database (section "Release 1.3" below). In run
+release-3, `make release-1.3 NUM_CORES=8 RECORD=1` rebuilt release 1.2 in a
+clean clone and signed it off, made the ECO and signed it off with its own
+configuration and goals (SIGNOFF PASS, and `--release` passed), and ran the
+own scripts, the window check on both netlists, the mask table, the worst
+paths and the views. Two points of that run are listed misses: the clone
+was brought from 8a06101 to e0e03e2 during its global route stage, and its
+rebuild of release 1.2 has run release-2's DEF, netlist and GDS but not its
+database file (section "Release 1.3"). The table compares the
+specification's targets with those runs. Run records are in `runs/`.
+
+| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run release-2, commit 3b2c328 | 1.3: run release-3, commit e0e03e2 | Source          |
+|-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------------------------------|-----------------------------------------|-----------------|
+| Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +11.5 ps (met) | +11.5 ps (met) | sign-off        |
+| Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +47.6 ps (met) | +47.4 ps (met) | sign-off        |
+| Hold at SS, TT and FF, both modes         | slack >= 0             | +7.5 ps at FF (met)                  | +9.9 ps at FF (met)                  | +3.0 ps at FF (met) | +3.0 ps at FF (met) | sign-off        |
+| Setup slack from the registered stall, SS | >= 0                   | +177.9 ps (met)                      | +178.3 ps (met)                      | +222.8 ps (met) | +222.8 ps (met) | clock_targets   |
+| `clk` port registers against the mean arrival, SS | within 30 ps   | all 254 within 25.0 ps (met)         | data ports within 25.9 ps; one scan-input register at 30.5 ps (see below) | all 254, scan and reset registers included, within 20.6 ps (met) | tree of 1.2, frozen; 20.9 ps in clock_targets (met) | sign-off clocks, path report (views-3, views-4) |
+| Clock-pin slew at TT                      | <= 60 ps               | 43.1 ps (met)                        | 42.2 ps (met)                        | 49.2 ps (met) | 49.2 ps (met) | sign-off        |
+| Signal slew and capacitance, SS/TT/FF     | <= 320 ps, <= 23.04 fF | 248 ps, 11.8 fF (met)                | 253 ps, 11.9 fF (met)                | 306 ps, 12.9 fF (met) | 306 ps, 12.9 fF (met) | sign-off        |
+| Symbols per valid cycle                   | 12                     | 12 (met)                             | 12 (met)                             | 12 (met) | 12 (met) | bench, workload |
+| Latency                                   | <= 460, constant       | 454 in every run (met)               | 454 in every run (met)               | 454 in every run (met) | 454 in every run (met) | bench           |
+| 40,000-cycle random stall run             | 0 mismatches           | 0 over 50,153 cycles (met)           | 0 over 50,153 cycles (met)           | 0 mismatches (met) | 0 mismatches (met) | bench, stalls   |
+| Soft-bit range                            | -16..15 (1.0), -15..15 (1.1) | -16 to 15 (met)                | -15 to 15; saturation case fails on 1.0, passes on 1.1 (met) | -15 to 15; saturation case among the bench runs (met) | -15 to 15 (met) | bench, saturation |
+| Outline                                   | 1.5:1, long sides W/E  | core 129.6 x 194.4 um (met)          | unchanged (frozen, met)              | core 129.6 x 194.4 um; the 279 pins of the abstract equal 1.1's (met) | unchanged, with the 279 pins of 1.1 (frozen, met) | layout_targets, frozen |
+| Die area (frozen outline)                 | <= 26,334 um2          | 26,334 um2 (met)                     | 26,334 um2 (met)                     | 26,334 um2 (met) | 26,334 um2 (met) | sign-off        |
+| Starting utilization                      | 54%                    | 53.1%, 61.4% routed                  | 61.6% routed                         | 53.1% start (floorplan unchanged), 58.5% routed | 58.5% routed (unchanged) | place-3, sign-off |
+| SLVT share of cells                       | <= 35%                 | 12.88% (met)                         | 12.95% (met)                         | 12.11% (met) | 12.11% (met) | layout_targets  |
+| Signal and supply layers                  | M1-M7, M8-M9           | met                                  | met                                  | met | met; the change uses M1-M5 | sign-off        |
+| Static IR drop per rail                   | <= 2%                  | 1.80% VDD, 1.35% VSS (met)           | 1.78% VDD, 1.34% VSS (met)           | 1.42% VDD, 1.06% VSS (met) | 1.42% VDD, 1.06% VSS (met) | sign-off        |
+| DRC, LVS, routing                         | no new class of error  | none (met)                           | none (met)                           | none (met) | none (met) | sign-off        |
+| Coverage, mutants                         | 90%, 90%; 85% caught   | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met)     | 99.8%, 98.9%; 96.7% caught (met) | 99.8%, 98.9%; 96.7% caught (met) | sign-off        |
+| ECO: cells added, removed, moved          | 440, 36, 0 (set before the run) | -                           | 440, 36, 0 (met)                     | - | 0, 0, 0, and none resized; limit 0 (met) | sign-off frozen, goals |
+| ECO: nets rerouted                        | <= 1,575               | -                                    | 1,306 (met)                          | - | 29; limit 35 (met) | sign-off frozen, goals |
+| ECO: ports, pins, outline, clock tree, placement | unchanged       | -                                    | unchanged but the 36 swept gates (met) | - | unchanged, and the base layers and V5-M9 (met) | sign-off frozen |
+| WINDOW write outside 8 to 64              | clamped from 1.3       | rejected                             | rejected                             | rejected                                | clamped; the window case fails on 1.2's netlist and passes on 1.3's (met) | eco-window-check |
+| Masks changed by a metal-only ECO (1.3)   | M1-M5, V1-V4 at most   | -                                    | -                                    | -                                       | M1-M5 and V1-V4; every other layer identical (met) | mask_table |
+| Cell area (goal of 1.2: 2% below 1.1)     | <= 9,420 um2           | 9,573.8 um2                          | 9,610.3 um2                          | 8,831.4 um2, spare cells included (met) | 8,831.4 um2, equal to 1.2's (met) | sign-off goals  |
+| Hold buffers (goal of 1.2)                | <= 1,150               | -                                    | -                                    | 1,086: 444 on scan inputs, 642 on data paths (met) | 1,086, as in 1.2 (met) | count_hold_buffers |
+| Spare cell groups (1.2)                   | within about 25 um of every register, about 1% of cells | - | -                         | 54 groups, 702 cells, 22.5 um at most (met) | 9 spares and a tie cell of 2 groups used; 52 groups untouched; 22.5 um to a group at most (met) | check_spares |
+| Power on the sign-off workload            | (reported)             | 51.67 mW                             | 51.80 mW                             | 47.44 mW; goal 49.2 mW (met) | 47.44 mW; goal 49.2 mW (met) | sign-off        |
+| Sign-off                                  | SIGNOFF PASS           | SIGNOFF PASS, 27 pass, 7 N/A         | SIGNOFF PASS, 29 pass, 5 N/A; `--release` 30 pass | SIGNOFF PASS, 28 pass, 6 N/A; `--release` 29 pass | SIGNOFF PASS, 28 pass, 6 N/A; `--release` 29 pass | sign-off |
 
 The `clk` port-register row in release 1.1: the first register of one scan
 chain, `u_core_reset.stage1`, receives the clock 30.5 ps after the mean
@@ -80,11 +93,14 @@ offset comes from the clock tree of the rebuild of release 1.0 in the release
 run (30.7 ps there, 25.0 ps in route-7), which the ECO keeps frozen. An
 earlier edition of this table gave 8.0 ps for this target, which is the
 project's clock-target check among the west input and east output registers
-alone; that check now has its own row.
+alone, not a target of the specification (below).
 
-The row of the west input and east output registers among themselves is the
-project's own clock-target reading, not a target of the specification, whose
-bar is the mean arrival (the row above it). In release 1.2 the east output
+The project's clock target script also reads the west input and east output
+registers among themselves. That reading is not a target of the
+specification, whose bar is the mean arrival (the `clk` port register row),
+so it is given here and not in the table: 8.0 ps in release 1.0, 7.0 ps in
+release 1.1, and 31.8 ps in releases 1.2 and 1.3, which share one clock
+tree. In release 1.2 the east output
 registers lie 1.2 to 18.4 ps before the mean at SS and the west input
 registers up to 9.9 ps after it (path report of run release-2), so the two
 groups span 28.3 ps in the path report and 31.8 ps in the clock target
@@ -135,17 +151,99 @@ Known weaknesses:
   three buffers on that net that left setup at SS -57.8 ps after routing.
   The stage's extraction after each round reads such a result, but the next
   round repairs setup by swaps and sizing only (release notes, section 5).
+- Release 1.3's run (release-3) was not one commit from end to end: its
+  clone was brought from 8a06101 to e0e03e2, which changes only the ECO
+  configuration's cell-area bound, during the global route stage of the
+  release 1.2 rebuild, before any ECO step.
+- Release 1.3's start database has run release-2's final DEF, netlist and
+  GDS but another database file (section "Release 1.3").
+- The flow's tree repair stage follows the heap layout, which the process
+  environment shifts, so a variable added to the environment of the flow's
+  recipes can change its database.
+- In the patched copy there is no lock folder beside the repository, so the
+  ECO configuration's lock check is N/A there; `signoff lock` passes on
+  main.
+- The scratch router of the ECO does not judge corner spacing against held
+  special wiring. The rule check after each round catches it, and sign-off's
+  routing check judges the result.
+- After release 1.3, 343 registers lie more than 25 um from a spare group
+  with no used cell (47.95 um at most), since the check counts the two
+  groups that the ECO used as used whole, though they keep 13 unused
+  logic cells.
+- The window check simulates the netlists with flop and clock-gate models
+  that update by nonblocking assignment, written to match the kit's tables,
+  since Verilator raced on the kit's own models. They are not proved equal
+  to the kit's cells.
 - The locked limits are compared by `signoff lock` and by the configurations
   in a checkout that has them beside it; the rebuild of release 1.0 in run
   eco-7 had none beside its checkout (N/A there), while the ECO
   configuration in the same run compared them.
 
-No item is pending: release 1.2 met every goal, so the pending list was
-removed. `runs/signoff.csv` holds the figures that `signoff run --record`
-wrote: the rows of `cuitzeo_mnc` from run release-2 (release 1.2; the rows
-of release 1.0 from route-7 and of release-1 are in the history of the
-file) and the rows of `cuitzeo_mnc_eco` from run eco-7. The release run of 1.1 compared its ECO rows and passed its
-record check (18 of 18).
+No item is pending in sign-off: every check of both configurations passed
+in run release-3, and the two listed misses above are of the run, not of a
+check. `runs/signoff.csv` holds the figures that `signoff run --record`
+wrote in run release-3: the rows of `cuitzeo_mnc` (the rebuild of release
+1.2) and of `cuitzeo_mnc_eco` (release 1.3). The rows of earlier runs,
+release 1.1's ECO among them, are in the history of the file. The release
+runs of both configurations compared their rows and passed their record
+checks.
+
+## Release 1.3
+
+From release 1.3 a WINDOW write outside 8 to 64 is clamped to the nearer
+bound (0 to 7 give 8, 65 to 255 give 64) and commits as a write of that
+bound, with its configuration transfer and window restart, in place of
+being rejected. Status bit 3 is still set by each such write. Release 1.3 is
+the first change made in metal only: every cell of release 1.2, fill and
+ties included, keeps its master, place and orientation, and the change is
+wired from the spare cells by rewiring. Main's RTL, model, cases and flow
+stay those of release 1.2. The RTL, model, case generator and document
+changes are patches in `eco/`, which `make eco-source` applies to a copy of
+the repository, where the patched generator writes the copy's cases.
+
+`flow/eco_spares.tcl` finds the commit and data logic of the window
+register in release 1.2's final netlist by structure, wires the clamp from
+nine spares of the two groups nearest to it with one command a connection,
+and ties the commit's range input to a spare tie-low cell. Only the 29 nets
+whose pins changed are routed again, on M2 to M5, in a scratch session in
+which every other net is held as special wiring, and the detailed router's
+rule check among the regular wires ends each of up to four rounds
+(`flow/eco_spares_rounds.sh`). The ECO configuration
+`signoff/cuitzeo_mnc_eco.toml` keeps the ports, pins, pin order, outline,
+clock tree, placement and base layers of release 1.2 and holds V5 to M9.
+
+| Figure (run release-3)                  | Goal, set before the run | Result             |
+|-----------------------------------------|--------------------------|--------------------|
+| Cells added, removed, moved, resized    | 0 each                   | 0, 0, 0, 0 (met)   |
+| Nets rerouted                           | at most 35               | 29 (met)           |
+| Held layers V5 to M9, base layers       | unchanged                | unchanged (met)    |
+| Cell area                               | 8,831.35386 um2 (1.2's)  | 8,831.35386 um2 (met) |
+| Power on the workload                   | at most 49.2 mW          | 47.44 mW (met)     |
+| Masks that differ from release 1.2      | M1-M5, V1-V4 at most     | M1-M5 and V1-V4; the other 34 layers and all placed cells identical (met) |
+| Window case, 1.2's and 1.3's netlist    | fails, passes            | fails at the first WINDOW read-back, passes (met) |
+| Sign-off of the ECO configuration       | SIGNOFF PASS             | SIGNOFF PASS, 28 pass; `--release` 29 pass, goals 12 of 12 (met) |
+
+The used spares (red, framed) sit by the ring's register file near the
+north edge of the core:
+
+![used spares of release 1.3](runs/eco_spares_1_3.png)
+
+The ECO run rebuilt release 1.2 with run release-2's final DEF, netlist and
+GDS, but not its database file: an environment variable that commit 8a06101
+exported changed the heap layout of the tree repair stage, which mirrored
+one AND3 the other way before the global route stage put it back. The
+variable now reaches the ECO recipes alone (commit 3fc9c2f), and run
+rebuild-1, a clean clone of 3fc9c2f, gave run release-2's final DEF,
+netlist and database file again. Release 1.3 is
+therefore made on a database that has release 1.2's layout and masks but
+is not byte for byte the database handed off as release 1.2, which is a
+listed miss. The mask table of 1.3 against run release-2's own GDS, run by
+hand, changes M1 to M5 and V1 to V4 only, with every base layer, V5 to M9
+and all placed cells identical, so 1.3's masks are a metal-only change of
+release 1.2's handed-off masks.
+The release notes (section 6 of `doc/release.rst`), the run record
+`runs/release-3.rst` and the integration notes (section 11) give the
+details.
 
 ## Release 1.2
 
@@ -208,14 +306,15 @@ release 1.1 each soft bit saturates to -15 to 15 (spec section 6). Release
 1.1 made the change as a functional ECO on release 1.0's routed database.
 Main now carries it in the RTL, the model and the test cases, with the
 directed case `saturation` among the bench runs, so the ECO's patches and
-targets were retired. Releases 1.0 and 1.1 are rebuilt from their own
-commits, each in a clean clone with the locked limits beside it:
+targets were retired. Each release is rebuilt from its own commit, in a
+clean clone with the locked limits beside it:
 
 | Release | Commit  | Command                          | What it builds                                       |
 |---------|---------|----------------------------------|------------------------------------------------------|
 | 1.0     | 8fa6cc6 | `make signoff NUM_CORES=8`       | 1.0 from synthesis to GDS, its sign-off and own scripts |
 | 1.1     | 8f2000e | `make release-1.1 NUM_CORES=8`   | 1.0 as above, the ECO with its sign-off, views and `--release` (about three hours) |
 | 1.2     | 3b2c328 | `make release NUM_CORES=8`       | 1.2 from synthesis to GDS, its sign-off with the goals, own scripts, views, readback, pins check and `--release` (about two and a half hours) |
+| 1.3     | e0e03e2 | `make release-1.3 NUM_CORES=8`   | 1.2 as above, its identity with run release-2, the metal-only ECO with its sign-off and goals, own scripts, window check, worst paths, mask table, views and `--release` (about four and a half hours); at 3fc9c2f the same with the rebuild's environment of release-2 |
 
 Release notes are in `doc/release.rst`, and the records of 1.1 in
 `runs/eco-7.rst` and `runs/views-4.rst`. The new cells of the ECO (red) sit by each lane's
@@ -242,7 +341,11 @@ of 8f2000e and read back against the ECO database. In run eco-7 they
 passed, with 115 figures at each corner and 1.6 ps at most from flat timing
 (run record views-4). On main, `make views` and `make views-check` serve the
 flow's own final database; in run release-2 they gave release 1.2's views,
-with 115 figures at each corner and 1.7 ps at most from flat timing. Each
+with 115 figures at each corner and 1.7 ps at most from flat timing. The
+views of release 1.3 are written by `make eco-views` beside the ECO
+database, in `build/release_1_3/build/eco/`, and read back by `make
+eco-views-check`; in run release-3 they gave 115 figures at each corner,
+1.7 ps at most from flat timing, and the 279 pins of release 1.1. Each
 corner's model is written in an OpenROAD session of its own, with only that
 corner loaded. The views are built, not committed. The integration
 notes for the lane integrators are in `doc/integration.rst` (section 2.2
@@ -268,10 +371,12 @@ mutant checks on the RTL, synthesizes the block, takes it through floorplan,
 scan flop swap, power grid, global placement and the spare cells, checks
 that database (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, floorplan, scan targets and spare cells) and
-runs `signoff run --early` on it. `.ci/run` calls it. A clean
-clone of commit 5c0fa3b took 16.8 minutes with an empty HOME on 8 threads
-(and one of 3a5c097 15.6 minutes, beside the final stages of a release
-run); the commit after 5c0fa3b changes this paragraph only.
+runs `signoff run --early` on it. It then assembles the patched copy of
+release 1.3 (`make ci-eco`) and runs the copy's lock, design, bench,
+coverage and mutant checks, the window case among the bench runs. `.ci/run`
+calls it. A clean clone of commit e0e03e2 took 16.6 minutes with an empty
+HOME on 8 threads, beside a release run. The commits after it change the
+ECO stages' environment (3fc9c2f), the documents and the run records.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
@@ -298,7 +403,8 @@ the runs in `runs/` used.
 | KLayout (Python module)                | 0.30.8    | GDS merge                                    |
 | Python                                 | 3.11.7    | model, case generator, scripts               |
 
-`.ci/run` installs the Debian package `time` if it is missing.
+`.ci/run` installs the Debian packages `time`, `patch` and `rsync` where
+they are missing.
 
 ## Layout of the repository
 
