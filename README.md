@@ -374,9 +374,9 @@ legality, supply connections, floorplan, scan targets and spare cells) and
 runs `signoff run --early` on it. It then assembles the patched copy of
 release 1.3 (`make ci-eco`) and runs the copy's lock, design, bench,
 coverage and mutant checks, the window case among the bench runs. `.ci/run`
-calls it. A clean clone of commit e0e03e2 took 16.6 minutes with an empty
-HOME on 8 threads, beside a release run. The commits after it change the
-ECO stages' environment (3fc9c2f), the documents and the run records.
+calls it. A clean clone of commit af545a2 took 21.7 minutes with an empty
+HOME on 8 threads (and one of e0e03e2 16.6 minutes, beside a release run);
+the commit after af545a2 changes this paragraph only.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
