@@ -227,6 +227,8 @@ ci: $(CI_DB)
 	  $(OPENROAD) -log $(LOG_DIR)/ci_check_spares.log scripts/check_spares.tcl
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DB)
 	$(MAKE) --no-print-directory ci-eco
+	$(MAKE) --no-print-directory eco-register-models eco-register-models-negative \
+	  REGISTER_MODEL_NETLISTS=$(FLOW_DIR)/1_synth.v
 
 # Each check must fail on a database or SDC spoiled on purpose
 check-negative: place
@@ -565,7 +567,8 @@ eco-views-check:
 # ----------------------------------------------------------------------------
 
 # Release 1.2 rebuilt with its own release run and shown equal to run
-# release-2, the window check on both netlists, the ECO with its sign-off
+# release-2, the window check on both netlists and its register models
+# against the kit's, the ECO with its sign-off
 # and own scripts, its paths, picture and masks, the views of the ECO
 # database and their readback, and the release run of the ECO
 # configuration. Every step runs, and the target fails if any of them did.
@@ -576,6 +579,8 @@ release-1.3:
 	$(MAKE) --no-print-directory eco-registers || status=1; \
 	$(MAKE) --no-print-directory eco-signoff RECORD=$(RECORD) || status=1; \
 	$(MAKE) --no-print-directory eco-window-check || status=1; \
+	$(MAKE) --no-print-directory eco-register-models || status=1; \
+	$(MAKE) --no-print-directory eco-register-models-negative || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-masks-negative || status=1; \

@@ -55,12 +55,30 @@ eco-window-check        the copy's bench and ``window`` case on two netlists wit
                         ``build/flow/6_final.v``) must miss the clamp on a WINDOW
                         read-back, and ``NEW_NETLIST`` (release 1.3, default
                         ``build/release_1_3/build/eco/6_final.v``) must pass
+eco-register-models     the window check's flop and clock gate models beside the
+                        kit's models of every cell that their names match, in
+                        Icarus, on a walk that holds every sequence of four to
+                        six steps (``eco/register_models.py``); every register
+                        cell of ``REGISTER_MODEL_NETLISTS`` (default: both
+                        netlists above) must give the kit's outputs at every
+                        half step
 ci-eco                  ``signoff/cuitzeo_mnc_eco.toml`` in the copy with lock,
                         design, bench, coverage and mutants
 ======================= ============================================================
 
 ``make eco-registers-negative`` runs the register comparison on two equal
-trees, which it must refuse. In the copy there is no lock folder beside the
+trees, which it must refuse. ``make eco-register-models-negative`` runs the
+model comparison with a clock gate model that ANDs its two enables, and with
+a rising-edge flop model that takes the falling edge, and must see both
+refused.
+
+The model comparison is a simulation, not a proof. Each step sets the data
+inputs and then the clock level, so it does not judge a data input that
+changes with a clock edge, and inputs are 0 or 1. The kit's falling-edge flops
+(``DFFL*``) differ from their models at power-up: the model takes the clock's
+first move from unknown to 0 as an edge and the kit's cell does not, until
+the first real falling edge. Neither netlist uses them, so they are printed
+as notes and not judged. In the copy there is no lock folder beside the
 repository, so the lock check is N/A there.
 
 The netlists have the same ports as the RTL, and the bench holds ``scan_en``
