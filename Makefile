@@ -39,7 +39,7 @@ NO_RANDOMIZE := setarch $(shell uname -m) --addr-no-randomize
 OPENROAD     := $(NO_RANDOMIZE) openroad -no_init -exit -threads $(NUM_CORES)
 TIMED        := /usr/bin/time -f '%e s elapsed, %M KB peak' -a -o
 
-.PHONY: record-reports signoff own-checks all synth floorplan place cts route eco eco-test final gds images checks check-negative ci clean FORCE
+.PHONY: record-reports signoff own-checks all synth floorplan place cts route eco eco-test final gds images checks check-negative sram-unit-check sram-unit-check-negative ci clean FORCE
 .DELETE_ON_ERROR:
 all: place checks
 
@@ -229,6 +229,32 @@ ci: $(CI_DB)
 	$(MAKE) --no-print-directory ci-eco
 	$(MAKE) --no-print-directory eco-register-models eco-register-models-negative \
 	  REGISTER_MODEL_NETLISTS=$(FLOW_DIR)/1_synth.v
+	$(MAKE) --no-print-directory sram-unit-check sram-unit-check-negative
+
+# Unit bench of the history and store SRAM units: the macro sees an edge
+# only on an access in a valid cycle, and read data holds through stalls and
+# idle cycles. The sign-off bench cannot see the macro's clock, so a mutant
+# that opens the history SRAM's gate on every valid cycle survives it; the
+# unit bench must fail on that mutant in each unit.
+SRAM_UNIT_DIR := $(BUILD)/sram_unit
+
+sram-unit-check:
+	mkdir -p $(SRAM_UNIT_DIR)
+	set -o pipefail; python3 -B scripts/sram_unit_check.py --work $(SRAM_UNIT_DIR)/units \
+	  --unit history --unit store | tee $(SRAM_UNIT_DIR)/sram_unit.log
+
+sram-unit-check-negative:
+	mkdir -p $(SRAM_UNIT_DIR)
+	for unit in history store; do \
+	  if python3 -B scripts/sram_unit_check.py --work $(SRAM_UNIT_DIR)/mutant --unit $$unit --mutant \
+	       > $(SRAM_UNIT_DIR)/mutant_$$unit.log; then \
+	    echo "sram-unit-check-negative: the $$unit mutant passed"; exit 1; \
+	  fi; \
+	  grep -q "^$$unit: UNIT FAIL [0-9]* misses" $(SRAM_UNIT_DIR)/mutant_$$unit.log || \
+	    { echo "sram-unit-check-negative: the $$unit mutant run gave no bench verdict"; exit 1; }; \
+	  grep '^CHECK\|^[a-z]*: cycles' $(SRAM_UNIT_DIR)/mutant_$$unit.log; \
+	  echo "sram-unit-check-negative: the $$unit mutant was caught"; \
+	done
 
 # Each check must fail on a database or SDC spoiled on purpose
 check-negative: place

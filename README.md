@@ -126,9 +126,14 @@ estimates.
 Known weaknesses:
 
 - A mutant that opens the history SRAM's clock gate on every valid cycle
-  survives the bench, because it changes only when the macro is clocked,
-  not any port. A bench check of the gate would have to look inside the
-  design, which the sign-off bench does not allow.
+  survives the sign-off bench, because it changes only when the macro is
+  clocked, not any port, and the sign-off bench may not look inside the
+  design. The project's own unit bench of the SRAM units
+  (`sim/sram_unit_tb.sv`, `make sram-unit-check`) counts the macro's clock
+  edges and checks that read data holds through stalls and idle cycles, and
+  it fails on that mutant in both SRAM units (`make
+  sram-unit-check-negative`). Sign-off's mutant figure still counts the
+  mutant as a survivor.
 - Up to release 1.1 the tree repair stage gave different databases from the
   same inputs at the same thread count (runs route-5, route-6 and route-8),
   so release 1.1 was made on the rebuild of release 1.0 in its own release
@@ -172,8 +177,15 @@ Known weaknesses:
   logic cells.
 - The window check simulates the netlists with flop and clock-gate models
   that update by nonblocking assignment, written to match the kit's tables,
-  since Verilator raced on the kit's own models. They are not proved equal
-  to the kit's cells.
+  since Verilator raced on the kit's own models. `make eco-register-models`
+  runs each model beside the kit's model of every cell that it stands for,
+  in Icarus, on a walk that holds every input sequence of four to six steps.
+  On the two netlists of run release-3 the six register cells that they use
+  (DFFHQNx1, SDFHx1 to SDFHx4 and ICGx1) gave the kit's outputs at every
+  half step. This is a simulation, not a proof: data inputs never change
+  with a clock edge there, and inputs are 0 or 1. The kit's falling-edge
+  flops, which neither netlist uses, differ from their models at power-up
+  (the model takes the clock's first move from unknown to 0 as an edge).
 - The locked limits are compared by `signoff lock` and by the configurations
   in a checkout that has them beside it; the rebuild of release 1.0 in run
   eco-7 had none beside its checkout (N/A there), while the ECO
@@ -373,7 +385,12 @@ that database (unconstrained endpoints, unmatched constraints, macro
 legality, supply connections, floorplan, scan targets and spare cells) and
 runs `signoff run --early` on it. It then assembles the patched copy of
 release 1.3 (`make ci-eco`) and runs the copy's lock, design, bench,
-coverage and mutant checks, the window case among the bench runs. `.ci/run`
+coverage and mutant checks, the window case among the bench runs. Last, it
+runs the window check's register models beside the kit's cell models
+(`make eco-register-models`, on the synthesized netlist's cells, and its
+negative) and the unit bench of the two SRAM units (`make sram-unit-check`,
+and `make sram-unit-check-negative`, which must see the bench fail on the
+mutant that opens each unit's clock gate on every valid cycle). `.ci/run`
 calls it. A clean clone of commit af545a2 took 21.7 minutes with an empty
 HOME on 8 threads (and one of e0e03e2 16.6 minutes, beside a release run);
 the commit after af545a2 changes this paragraph only.
@@ -399,7 +416,7 @@ the runs in `runs/` used.
 | OpenSTA (`sta`)                        | 3.1.0     | timing of the Liberty models (views check)   |
 | Yosys, with its built-in slang front end | 0.69    | synthesis                                    |
 | Verilator                              | 5.046     | testbench simulation                         |
-| Icarus Verilog                         | 13.0      | four-state reset and scan shift checks       |
+| Icarus Verilog                         | 13.0      | four-state reset, scan shift and register model checks |
 | KLayout (Python module)                | 0.30.8    | GDS merge                                    |
 | Python                                 | 3.11.7    | model, case generator, scripts               |
 
@@ -411,7 +428,7 @@ they are missing.
 | Folder         | Contents                                                     |
 |----------------|--------------------------------------------------------------|
 | `rtl/`         | SystemVerilog RTL, one module per file                       |
-| `sim/`         | simulation models of the history SRAM and the ICG cell       |
+| `sim/`         | simulation models of the history SRAM and the ICG cell, and the unit bench of the SRAM units |
 | `model/`       | bit-exact Python reference model and case generator          |
 | `tests/cases/` | generated testbench cases                                    |
 | `tb/`          | self-checking testbench                                      |
