@@ -786,7 +786,7 @@ that was applied. The register map and the status table of the patched
 interface specification give the rule of each release.
 
 The table below gives the masks of release 1.3 against release 1.2 (run
-release-3). Every other mask, the base layers, V0, V5 and M6 to M9 among
+release-4). Every other mask, the base layers, V0, V5 and M6 to M9 among
 them, is release 1.2's.
 
 ======== ======================================= ==============================
@@ -807,7 +807,7 @@ The outline, the pins and their order, the clock tree, every cell and its
 place are those of release 1.2, so the abstract has the same pins, and the
 clock arrivals and port budgets of sections 2 and 3 stand. The views of release 1.3 are the files of section 9, written by ``make
 eco-views`` beside the ECO database in ``build/release_1_3/build/eco/`` and
-read back by ``make eco-views-check`` (run release-3: 115 figures at each
+read back by ``make eco-views-check`` (run release-4: 115 figures at each
 corner, within 1.7 ps of flat timing, and the abstract's 279 pins equal to
 release 1.1's). A chip that holds release 1.2 takes the new GDS, netlist,
 SPEF and models of release 1.3, and re-cuts the masks above.

@@ -511,7 +511,7 @@ to M9 among them, is identical, and all 406,445 placed cells are in the
 same places. The table fails on a copy of the GDS with one cell moved by one
 site and on one with an M6 wire lengthened (``make eco-masks-negative``).
 
-The table below gives the layers that differ (run release-3, release 1.2
+The table below gives the layers that differ (run release-4, release 1.2
 of the same run against 1.3). Shapes are counted in the flattened top cell,
 and the XOR area is that of the merged geometry.
 
@@ -541,33 +541,30 @@ pad layer, and of every base layer, are release 1.2's.
 6.4 Run
 -------
 
-Release 1.3 is commit e0e03e2, made in run release-3. A clean clone of
-commit 8a06101 with the locked limits beside it and an empty HOME ran
-``make release-1.3 NUM_CORES=8 RECORD=1`` in one command. During its
-global route stage the clone was brought forward to e0e03e2, which changes
-only the ECO configuration's cell-area bound, so every ECO step ran at
-e0e03e2 and the run is not one commit from end to end. The run rebuilt
-release 1.2 and signed it off (SIGNOFF PASS, 28 passed, and ``--release``
-passed), compared it with run release-2, made the ECO, signed it off in the
-patched copy with ``--record`` (SIGNOFF PASS, 28 passed, lock N/A in the
-copy) and with ``--release`` (SIGNOFF PASS, 29 passed, goals 12 of 12 and record 18 of 18), and ran the own scripts, the window
-check on both netlists, the worst paths, the mask table and its spoiled
-inputs, the picture and the views with their readback. The target's exit
-status was 1, from ``identity-1.2`` alone.
+Release 1.3 is commit 9802ced, made in run release-4. A clean clone of that
+commit with the locked limits beside it and an empty HOME ran ``make
+release-1.3 NUM_CORES=8 RECORD=1`` in one command. The run rebuilt release
+1.2 and signed it off (SIGNOFF PASS, 28 passed, and ``--release`` passed),
+and ``make identity-1.2`` showed its final DEF without the date
+(ea00ad015b203f5d), netlist (471b8c9721ae2c18) and database file
+(65e2767cd374dc74) equal to run release-2's. It then made the ECO on that
+database and signed it off in the patched copy with ``--record`` (SIGNOFF
+PASS, 28 passed, lock N/A in the copy) and with ``--release`` (SIGNOFF
+PASS, 29 passed, goals 12 of 12 and record 18 of 18). It ran the own
+scripts, the window check on both netlists, the worst paths, the mask table
+and its spoiled inputs, the picture and the views with their readback.
+Every step passed.
 
-The rebuilt release 1.2 has run release-2's final DEF (ea00ad015b203f5d
-without the date), netlist and GDS, but another database file (35f095d6 for
-65e2767c). Commit 8a06101 exported a variable of the ECO stages from the
-Makefile, and with it in the environment the tree repair stage mirrored one
-AND3 the other way, which the global route stage put back. Repeating that
-stage from the same tree database with and without the variable gave the
-two databases. Commit 3fc9c2f passes the variable to the ECO recipes alone,
-and run rebuild-1, a clean clone of it, gave release-2's final DEF,
-netlist and database file again (it was stopped after its final stage). By
-the plan's rule, 1.3 is
-therefore not shown to be a metal-only change of the database file handed
-off as release 1.2, and that is a listed miss. Its masks are: the mask table
-against run release-2's own GDS changes M1 to M5 and V1 to V4 only.
+The first release run of 1.3, run release-3, gave the same ECO: the same
+spares, nets, final DEF and netlist, and the same mask table. It had two
+misses. Its clone was brought forward from 8a06101 to e0e03e2 (the ECO
+configuration's cell-area bound) during the run. Its rebuild of release 1.2
+also had release-2's DEF, netlist and GDS but another database file
+(35f095d6), because commit 8a06101 exported a variable of the ECO stages
+from the Makefile. With it in the environment, the tree repair stage
+mirrored one AND3 the other way. Commit 3fc9c2f passes the variable to the
+ECO recipes alone, and run release-4 replaces run release-3 as the release
+run of 1.3.
 
 ======================================== ============= ============
 Figure                                   1.2 (rebuilt) 1.3
@@ -617,7 +614,7 @@ The views of release 1.3 are built in ``build/release_1_3/build/eco/`` of
 the checkout by ``make eco-views`` (the files of section 2), each corner's
 model in an OpenROAD session of its own with only that corner loaded, and
 ``make eco-views-check`` read them back against the ECO's sign-off
-parasitics in run release-3: 115 figures at each of SS, TT and FF, the
+parasitics in run release-4: 115 figures at each of SS, TT and FF, the
 largest 1.7 ps from flat timing against a tolerance of 3 ps, and the
 abstract's 279 pins equal to release 1.1's. Since no cell, pin or clock
 buffer moved, the models' figures are those of the rebuilt release 1.2 to
@@ -629,9 +626,6 @@ readbacks).
 
 The weaknesses of release 1.2 in section 5.6 stand. Release 1.3 adds these:
 
-- Run release-3 was not one commit from end to end, and its rebuild of
-  release 1.2 does not have the database file of run release-2 (section
-  6.4). Both are listed misses of release 1.3.
 - The tree repair stage follows the heap layout, which the process
   environment shifts. A variable added to the environment of the flow's
   recipes changed its database, so a release run must keep the environment
@@ -646,12 +640,22 @@ The weaknesses of release 1.2 in section 5.6 stand. Release 1.3 adds these:
   most), though the two groups keep 13 unused logic cells between them.
 - The window check simulates both netlists with flop and clock-gate models
   that update by nonblocking assignment, since Verilator raced on the kit's
-  own models. They were written from the kit's tables and are not proved
-  equal to them. Sign-off's gate simulation of the same cases, with its own
-  models, passed on the ECO netlist.
+  own models. ``make eco-register-models`` runs each model beside the kit's
+  model of every cell that it stands for, in Icarus, on a walk that holds
+  every input sequence of four to six steps. The six register cells of
+  run release-4's two netlists gave the kit's outputs at every half step.
+  This is a simulation, not a proof: no data input changes with a clock
+  edge there, and inputs are 0 or 1. The kit's falling-edge flops, which
+  neither netlist uses, differ from their models at power-up. Sign-off's
+  gate simulation of the same cases, with its own models, passed on the
+  ECO netlist.
 - The ECO configuration is judged in the patched copy, which has no lock
   folder beside it, so its lock check is N/A. ``signoff lock`` passes on
   main, whose locked files the patches do not touch.
 - The four cells that the change bypasses stay in place and drive nothing.
 - The mutant that opens the history SRAM's clock gate on every valid cycle
-  still survives, in the copy's bench as on main.
+  still survives sign-off's bench, in the copy as on main. The project's
+  unit bench of the SRAM units (``make sram-unit-check``) counts the
+  macro's clock edges and checks held read data. It fails on that mutant
+  in both SRAM units (``make sram-unit-check-negative``), but sign-off's
+  mutant figure does not count that bench.

@@ -46,6 +46,7 @@ recovery-2   3          sign-off, 1.2 try 2   +11.5     0.0       +3.0      0   
 release-2    3          release run, 1.2      +11.5     0.0       +3.0      0          0      8,831
 release-3    3          release run, 1.3 ECO  +11.5     0.0       +3.0      0          0      8,831
 rebuild-1    3          final, 1.2 (stopped)  +11.5     0.0       +3.0      -          -      -
+release-4    3          release run, 1.3 ECO  +11.5     0.0       +3.0      0          0      8,831
 ============ ========== ===================== ========= ========= ========= ========== ====== =============
 
 The records of these runs are in this folder under the run's name.
@@ -88,3 +89,8 @@ Run rebuild-1 rebuilt release 1.2 from a clean clone of the commit that
 keeps the ECO stages' variable out of the flow's environment, to show that
 the rebuild gives run release-2's database file again (release-3.rst,
 section 3.1).
+
+Run release-4 is the release run of release 1.3 that stands: a clean clone
+of one commit, whose rebuild of release 1.2 has run release-2's final
+database file, and whose ECO and sign-off equal release-3's
+(release-4.rst).

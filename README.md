@@ -37,20 +37,19 @@ RECORD=1` built it from a clean clone of that commit in one command, from
 synthesis to GDS, with the whole sign-off command and its goals, the own
 scripts, the views and `--release`.
 
-Release 1.3 is commit e0e03e2: release 1.2 with a WINDOW write outside 8 to
+Release 1.3 is commit 9802ced: release 1.2 with a WINDOW write outside 8 to
 64 clamped to the nearer bound, made in metal only from the spare cells of
 release 1.2's routed database (section "Release 1.3" below). In run
-release-3, `make release-1.3 NUM_CORES=8 RECORD=1` rebuilt release 1.2 in a
-clean clone and signed it off, made the ECO and signed it off with its own
+release-4, `make release-1.3 NUM_CORES=8 RECORD=1` ran in a clean clone of
+that commit in one command. It rebuilt release 1.2 and signed it off, and
+showed its final DEF, netlist and database file equal to run release-2's.
+It then made the ECO on that database and signed it off with its own
 configuration and goals (SIGNOFF PASS, and `--release` passed), and ran the
 own scripts, the window check on both netlists, the mask table, the worst
-paths and the views. Two points of that run are listed misses: the clone
-was brought from 8a06101 to e0e03e2 during its global route stage, and its
-rebuild of release 1.2 has run release-2's DEF, netlist and GDS but not its
-database file (section "Release 1.3"). The table compares the
-specification's targets with those runs. Run records are in `runs/`.
+paths and the views. The table compares the specification's targets with
+those runs. Run records are in `runs/`.
 
-| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run release-2, commit 3b2c328 | 1.3: run release-3, commit e0e03e2 | Source          |
+| Target                                    | Limit                  | 1.0: run route-7, commit 8fa6cc6     | 1.1: run eco-7, commit 8f2000e       | 1.2: run release-2, commit 3b2c328 | 1.3: run release-4, commit 9802ced | Source          |
 |-------------------------------------------|------------------------|--------------------------------------|--------------------------------------|-----------------------------------------|-----------------------------------------|-----------------|
 | Setup at SS 0.63 V 100 C, func, 846 ps    | slack >= 0             | +2.2 ps (met)                        | +4.6 ps (met)                        | +11.5 ps (met) | +11.5 ps (met) | sign-off        |
 | Setup in shift at SS                      | slack >= 0             | +55.9 ps (met)                       | +61.9 ps (met)                       | +47.6 ps (met) | +47.4 ps (met) | sign-off        |
@@ -156,12 +155,6 @@ Known weaknesses:
   three buffers on that net that left setup at SS -57.8 ps after routing.
   The stage's extraction after each round reads such a result, but the next
   round repairs setup by swaps and sizing only (release notes, section 5).
-- Release 1.3's run (release-3) was not one commit from end to end: its
-  clone was brought from 8a06101 to e0e03e2, which changes only the ECO
-  configuration's cell-area bound, during the global route stage of the
-  release 1.2 rebuild, before any ECO step.
-- Release 1.3's start database has run release-2's final DEF, netlist and
-  GDS but another database file (section "Release 1.3").
 - The flow's tree repair stage follows the heap layout, which the process
   environment shifts, so a variable added to the environment of the flow's
   recipes can change its database.
@@ -180,7 +173,7 @@ Known weaknesses:
   since Verilator raced on the kit's own models. `make eco-register-models`
   runs each model beside the kit's model of every cell that it stands for,
   in Icarus, on a walk that holds every input sequence of four to six steps.
-  On the two netlists of run release-3 the six register cells that they use
+  On the two netlists of run release-4 the six register cells that they use
   (DFFHQNx1, SDFHx1 to SDFHx4 and ICGx1) gave the kit's outputs at every
   half step. This is a simulation, not a proof: data inputs never change
   with a clock edge there, and inputs are 0 or 1. The kit's falling-edge
@@ -192,9 +185,8 @@ Known weaknesses:
   configuration in the same run compared them.
 
 No item is pending in sign-off: every check of both configurations passed
-in run release-3, and the two listed misses above are of the run, not of a
-check. `runs/signoff.csv` holds the figures that `signoff run --record`
-wrote in run release-3: the rows of `cuitzeo_mnc` (the rebuild of release
+in run release-4. `runs/signoff.csv` holds the figures that `signoff run
+--record` wrote in run release-4: the rows of `cuitzeo_mnc` (the rebuild of release
 1.2) and of `cuitzeo_mnc_eco` (release 1.3). The rows of earlier runs,
 release 1.1's ECO among them, are in the history of the file. The release
 runs of both configurations compared their rows and passed their record
@@ -224,7 +216,7 @@ rule check among the regular wires ends each of up to four rounds
 `signoff/cuitzeo_mnc_eco.toml` keeps the ports, pins, pin order, outline,
 clock tree, placement and base layers of release 1.2 and holds V5 to M9.
 
-| Figure (run release-3)                  | Goal, set before the run | Result             |
+| Figure (run release-4)                  | Goal, set before the run | Result             |
 |-----------------------------------------|--------------------------|--------------------|
 | Cells added, removed, moved, resized    | 0 each                   | 0, 0, 0, 0 (met)   |
 | Nets rerouted                           | at most 35               | 29 (met)           |
@@ -240,20 +232,18 @@ north edge of the core:
 
 ![used spares of release 1.3](runs/eco_spares_1_3.png)
 
-The ECO run rebuilt release 1.2 with run release-2's final DEF, netlist and
-GDS, but not its database file: an environment variable that commit 8a06101
-exported changed the heap layout of the tree repair stage, which mirrored
-one AND3 the other way before the global route stage put it back. The
-variable now reaches the ECO recipes alone (commit 3fc9c2f), and run
-rebuild-1, a clean clone of 3fc9c2f, gave run release-2's final DEF,
-netlist and database file again. Release 1.3 is
-therefore made on a database that has release 1.2's layout and masks but
-is not byte for byte the database handed off as release 1.2, which is a
-listed miss. The mask table of 1.3 against run release-2's own GDS, run by
-hand, changes M1 to M5 and V1 to V4 only, with every base layer, V5 to M9
-and all placed cells identical, so 1.3's masks are a metal-only change of
-release 1.2's handed-off masks.
-The release notes (section 6 of `doc/release.rst`), the run record
+Run release-4 started from release 1.2 as main's flow rebuilds it, and
+`make identity-1.2` showed that database equal to run release-2's: final
+DEF without its date `ea00ad015b203f5d`, netlist `471b8c9721ae2c18` and
+database file `65e2767cd374dc74`. Release 1.3 is therefore a metal-only
+change of the database handed off as release 1.2. The first release run of
+1.3, run release-3, gave the same ECO (the same DEF, netlist, spares, nets
+and mask table). It had two misses, though. Its clone was brought forward
+by one commit during the run. Its rebuild of release 1.2 also had another
+database file, because a variable exported from the Makefile had shifted
+the tree repair stage's heap layout; commit 3fc9c2f removed the export.
+Run release-4 stands in its place. The release notes (section 6 of
+`doc/release.rst`), the run records `runs/release-4.rst` and
 `runs/release-3.rst` and the integration notes (section 11) give the
 details.
 
@@ -326,7 +316,7 @@ clean clone with the locked limits beside it:
 | 1.0     | 8fa6cc6 | `make signoff NUM_CORES=8`       | 1.0 from synthesis to GDS, its sign-off and own scripts |
 | 1.1     | 8f2000e | `make release-1.1 NUM_CORES=8`   | 1.0 as above, the ECO with its sign-off, views and `--release` (about three hours) |
 | 1.2     | 3b2c328 | `make release NUM_CORES=8`       | 1.2 from synthesis to GDS, its sign-off with the goals, own scripts, views, readback, pins check and `--release` (about two and a half hours) |
-| 1.3     | e0e03e2 | `make release-1.3 NUM_CORES=8`   | 1.2 as above, its identity with run release-2, the metal-only ECO with its sign-off and goals, own scripts, window check, worst paths, mask table, views and `--release` (about four and a half hours); at 3fc9c2f the same with the rebuild's environment of release-2 |
+| 1.3     | 9802ced | `make release-1.3 NUM_CORES=8`   | 1.2 as above, its identity with run release-2, the metal-only ECO with its sign-off and goals, own scripts, window check, worst paths, mask table, views and `--release` (about four and a half hours) |
 
 Release notes are in `doc/release.rst`, and the records of 1.1 in
 `runs/eco-7.rst` and `runs/views-4.rst`. The new cells of the ECO (red) sit by each lane's
@@ -356,7 +346,7 @@ flow's own final database; in run release-2 they gave release 1.2's views,
 with 115 figures at each corner and 1.7 ps at most from flat timing. The
 views of release 1.3 are written by `make eco-views` beside the ECO
 database, in `build/release_1_3/build/eco/`, and read back by `make
-eco-views-check`; in run release-3 they gave 115 figures at each corner,
+eco-views-check`; in run release-4 they gave 115 figures at each corner,
 1.7 ps at most from flat timing, and the 279 pins of release 1.1. Each
 corner's model is written in an OpenROAD session of its own, with only that
 corner loaded. The views are built, not committed. The integration
@@ -391,9 +381,9 @@ runs the window check's register models beside the kit's cell models
 negative) and the unit bench of the two SRAM units (`make sram-unit-check`,
 and `make sram-unit-check-negative`, which must see the bench fail on the
 mutant that opens each unit's clock gate on every valid cycle). `.ci/run`
-calls it. A clean clone of commit af545a2 took 21.7 minutes with an empty
-HOME on 8 threads (and one of e0e03e2 16.6 minutes, beside a release run);
-the commit after af545a2 changes this paragraph only.
+calls it. A clean clone of commit 7e84a62 took 20.5 minutes with an empty
+HOME on 8 threads, beside a release run; the commits after it change only
+records and documents.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
