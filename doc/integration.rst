@@ -413,8 +413,8 @@ with ``fec_soft`` at zero. Because the load after a core reset carries a
 reload, block 0 is sliced with the initial thresholds and starts an empty
 window. Its word 0 reaches the output register 454 valid cycles after it was
 captured. A ring write made after step 3 reaches the core by a configuration
-transfer and takes effect at the next block boundary (block specification,
-section 7.2).
+transfer and is used from the first block whose edge 1 follows its arrival
+(block specification, section 7.2).
 
 5. Stall
 ========

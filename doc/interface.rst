@@ -71,7 +71,7 @@ The ring node forwards every byte with one ``ring_clk`` of delay, with
 run of cycles with ``ring_in_frame`` high. Frames are separated by at least
 one cycle with ``ring_in_frame`` low. After a ring reset the node drives
 ``ring_out_frame`` low and ignores its input until ``ring_in_frame`` has been
-low for one cycle.
+low for one cycle. ``ring_out_data`` is zero while ``ring_out_frame`` is low.
 
 3.2 Frame format
 ----------------
@@ -92,7 +92,8 @@ its target. It forwards the hop byte with the done bit set. A node that is not
 the target decrements the hop count of a frame whose done bit is 0, and
 forwards a frame whose done bit is 1 unchanged. The target of a read replaces
 each data byte in flight with the register byte at its address (0 at an
-unmapped address). The target of a write forwards the data unchanged and
+unmapped address). Addresses do not wrap, so a byte past address 0xFF reads
+0 and writes nothing. The target of a write forwards the data unchanged and
 commits the write in the cycle after the frame ends, only if the frame held
 exactly 3 + n bytes. Writes to read-only or unmapped addresses are ignored.
 
@@ -105,7 +106,7 @@ signed fields are sign-extended to whole bytes.
 ======== =========== ==== ========= =========================================================
 Address  Name        Acc  Reset     Contents
 ======== =========== ==== ========= =========================================================
-0x00     CONTROL     W    0x00      bit 0: snapshot command (reads 0)
+0x00     CONTROL     W    0x00      bit 0: snapshot command. The register reads 0.
 0x01     STATUS      R/W1C 0x00     see table below
 0x02     WINDOW      R/W  16        window length W, 8 to 64
 0x03     SCALE       R/W  16        soft-bit scale S
@@ -127,18 +128,28 @@ window-rejected flag is set.
 
 The status bits are listed below. Bits 0 to 2 are set in the core and read
 through synchronizers, and a write of 1 clears them by a configuration
-transfer. Bit 3 is held in the ring.
+transfer. A STATUS read that shows transfer_busy low shows the clears of every
+earlier write. A framing or gap error sets its flag at valid edge w + 2 of the
+word w that caused it (block specification, section 3.1), and an empty level
+sets its flag at edge 448 of the block. Bit 3 is held in the ring.
 
 ===== ================= ====== ============================================================
 Bit   Name              Access Meaning
 ===== ================= ====== ============================================================
 0     framing_error     W1C    a block start arrived inside a block
 1     gap_error         W1C    eq_valid was low in a valid cycle inside a block
-2     empty_level       W1C    a solve found a level with no samples and kept the set
+2     empty_level       W1C    a solve found a level with no samples and kept the set.
+                               No new set is solved while that level stays empty. A
+                               write of initial thresholds that lie between the present
+                               levels ends this (block specification, section 7.2).
 3     window_rejected   W1C    a WINDOW write outside 8 to 64 was rejected
 4     snapshot_ready    R      the snapshot registers hold a capture taken after the last command
 5     configured        R      the core holds its configuration
-6     transfer_busy     R      a configuration change has not yet been acknowledged by the core
+6     transfer_busy     R      a configuration change, or the load that the core asks
+                               for after a reset, has not yet been acknowledged by the
+                               core. The ring may follow that load with one more
+                               transfer, and the bit then reads 1 until the core has
+                               acknowledged that one too.
 ===== ================= ====== ============================================================
 
 3.5 Snapshot layout
@@ -171,7 +182,8 @@ seen and a user must not depend on it.
 Case                                                  Outcome
 ===================================================== ==========================================================
 ring write during a transfer in flight                the ring register takes the value at once; the core gets
-                                                      it in the next transfer, with the flags of both writes
+                                                      it in the next transfer, with its own flags. Every
+                                                      write's flags reach the core once.
 transfer arrives on a block's edge 1                  the block uses the previous configuration; the new one
                                                       and its flags count from the next block
 WINDOW written twice before a block start             the last value applies; one restart
@@ -181,8 +193,10 @@ reload on the edge of a solver write                  the default set wins in th
 status W1C on the cycle a core flag is set            the core applies the clear when the transfer arrives;
                                                       a flag set before that edge is cleared, a flag set on
                                                       or after it stays set
-snapshot command during a solve                       the capture is taken at the first solver completion
-                                                      after the request reaches the core, whole
+WINDOW write outside 8 to 64 and a clear of           the bit stays set
+window_rejected in one frame
+snapshot command during a solve                       the capture is taken at the first edge 448 after the
+                                                      request reaches the core, whole
 snapshot command before the previous one completes    one capture is taken; the ready bit is set once
 new capture while a frame is on the ring input        the copy waits until the input frame has ended
 stall on a block boundary or a solver completion      the edge is delayed to the next valid cycle; every
@@ -212,9 +226,12 @@ frame longer than 3 + n bytes                         bytes past 3 + n forwarded
                                                       committed
 WINDOW write outside 8 to 64                          no transfer, no restart, window_rejected set
 WINDOW write of its present value                     a transfer with the restart flag
-core reset                                            ring registers, snapshot copy and snapshot_ready kept;
-                                                      core sticky flags and the re-slice count read 0; a
-                                                      snapshot command outstanding in the ring is sent again
+core reset                                            ring registers, snapshot_ready and the whole snapshot
+                                                      copy kept; core sticky flags read 0, and the core's
+                                                      re-slice count register restarts at 0; a snapshot
+                                                      command outstanding in the ring is sent again; a ring
+                                                      write made during the core reset reaches the core with
+                                                      the load after it, and its flags act once
 ring reset                                            ring registers to reset values, snapshot copy zero,
                                                       snapshot_ready cleared, an outstanding snapshot command
                                                       dropped; the core keeps its configuration

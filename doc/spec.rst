@@ -388,10 +388,11 @@ later stages, so every word of a block uses that block's set even though the
 next set arrives in the lane one cycle after the block's last word leaves its
 subtract stage.
 
-Each lane also compares the level found by re-slicing with the stored Gray
-decision. The number of changed decisions in a block (0 to 3,072) is counted
-and the count register takes it at edge 708 of the block. The snapshot reads
-the count register as it stands after edge 447 of the block that is captured.
+Each lane also compares the level found by re-slicing, the number of thresholds
+with 16x >= T as in section 4.1, with the stored Gray decision. The number of
+changed decisions in a block (0 to 3,072) is counted and the count register
+takes it at edge 708 of the block. The snapshot reads the count register as it
+stands after edge 447 of the block that is captured.
 
 7. Configuration, snapshot and handshakes
 =========================================
@@ -410,10 +411,13 @@ The configuration is the window length W, the soft-bit scale S and the three
 initial thresholds, together with three event flags: reload (a threshold was
 written), restart (the window length was written) and a clear mask for the
 core's sticky flags. It crosses into the core by a toggle request and
-acknowledge. The ring holds the payload unchanged from the request toggle until
-the synchronized acknowledge returns, then sends any later change in a new
-transfer. Flags of writes that arrive while a transfer is in flight are
-gathered into the next transfer.
+acknowledge. While the core is configured, a write reaches the core's
+configuration register within 8 ``ring_clk`` periods plus 10 ``clk`` periods of
+the end of its frame, including any wait for a transfer in flight. The ring
+holds the payload unchanged from the request toggle until the synchronized
+acknowledge returns, then sends any later change in a new transfer. Flags of
+writes that arrive while a transfer is in flight are gathered into the next
+transfer.
 
 The core's configuration register is loaded when a transfer arrives and is not
 frozen by the stall. Each block samples it at edge 1, as it stands just before
@@ -451,15 +455,15 @@ later.
 7.4 Snapshot
 ------------
 
-A write of 1 to the snapshot command bit sends a request to the core and
-clears the ready bit. The core captures the snapshot at the first solver
-completion after the request arrives, at edge 448 of that block: the four
-levels' N, M, V and Sg of that solve, the pending set after edge 447, and the
-re-slice count of section 6. A request must reach the core before edge 448 to
-be served by that block. It then returns an acknowledge and holds the
-capture until the next request. The ring copies the capture into its own
-snapshot registers only in a cycle with no frame on its input, then sets the
-ready bit. A read frame therefore never mixes two snapshots.
+A write of 1 to the snapshot command bit sends a request to the core and clears
+the ready bit. The core captures the snapshot at the first edge 448 of a block
+after the request arrives: the four levels' N, M, V and Sg of that solve, the
+pending set after edge 447, and the re-slice count of section 6. A request must
+reach the core before edge 448 to be served by that block. It then returns an
+acknowledge and holds the capture until the next request. The ring copies the
+capture into its own snapshot registers only in a cycle with no frame on its
+input, then sets the ready bit. A read frame therefore never mixes two
+snapshots.
 
 7.5 Handshake registers in the core
 -----------------------------------

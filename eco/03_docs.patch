@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 36ce415..ccf42fc 100644
+index 85dd734..e1b8e4f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -118,9 +118,19 @@ Address  Name        Acc  Reset     Contents
+@@ -119,9 +119,19 @@ Address  Name        Acc  Reset     Contents
  0x10     SNAPSHOT    R    0         60 bytes, see section 3.5
  ======== =========== ==== ========= =========================================================
  
@@ -25,17 +25,17 @@ index 36ce415..ccf42fc 100644
  
  3.4 Status register
  -------------------
-@@ -135,7 +145,8 @@ Bit   Name              Access Meaning
- 0     framing_error     W1C    a block start arrived inside a block
- 1     gap_error         W1C    eq_valid was low in a valid cycle inside a block
- 2     empty_level       W1C    a solve found a level with no samples and kept the set
+@@ -142,7 +152,8 @@ Bit   Name              Access Meaning
+                                No new set is solved while that level stays empty. A
+                                write of initial thresholds that lie between the present
+                                levels ends this (block specification, section 7.2).
 -3     window_rejected   W1C    a WINDOW write outside 8 to 64 was rejected
 +3     window_rejected   W1C    a WINDOW write outside 8 to 64 was rejected (1.0 to 1.2) or
 +                               clamped (1.3 and later)
  4     snapshot_ready    R      the snapshot registers hold a capture taken after the last command
  5     configured        R      the core holds its configuration
- 6     transfer_busy     R      a configuration change has not yet been acknowledged by the core
-@@ -210,7 +221,9 @@ has ended                                             it, during or after the re
+ 6     transfer_busy     R      a configuration change, or the load that the core asks
+@@ -224,7 +235,9 @@ has ended                                             it, during or after the re
  command byte with bit 6 set                           forwarded unchanged, nothing read or written
  frame longer than 3 + n bytes                         bytes past 3 + n forwarded unchanged; a write is not
                                                        committed
@@ -44,13 +44,13 @@ index 36ce415..ccf42fc 100644
 +WINDOW write outside 8 to 64, release 1.3 and later  the nearer bound is written, with a transfer and a
 +                                                      restart; window_rejected set
  WINDOW write of its present value                     a transfer with the restart flag
- core reset                                            ring registers, snapshot copy and snapshot_ready kept;
-                                                       core sticky flags and the re-slice count read 0; a
+ core reset                                            ring registers, snapshot_ready and the whole snapshot
+                                                       copy kept; core sticky flags read 0, and the core's
 diff --git a/doc/spec.rst b/doc/spec.rst
-index beea578..e582dac 100644
+index 364e712..f61a828 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -403,6 +403,23 @@ The ring registers live in the ``ring_clk`` domain. Their map and reset values
+@@ -404,6 +404,23 @@ The ring registers live in the ``ring_clk`` domain. Their map and reset values
  are in the interface specification. A ring reset returns them to their reset
  values. A core reset leaves them intact.
  
