@@ -103,21 +103,21 @@ exactly 3 + n bytes. Writes to read-only or unmapped addresses are ignored.
 The ring registers are listed below. Multi-byte fields are little-endian, and
 signed fields are sign-extended to whole bytes.
 
-======== =========== ==== ========= =========================================================
-Address  Name        Acc  Reset     Contents
-======== =========== ==== ========= =========================================================
-0x00     CONTROL     W    0x00      bit 0: snapshot command. The register reads 0.
-0x01     STATUS      R/W1C 0x00     see table below
-0x02     WINDOW      R/W  16        window length W, 8 to 64
-0x03     SCALE       R/W  16        soft-bit scale S
-0x04     THR1_L      R/W  0x00      initial threshold 1, bits 7:0 (reset -1024, -64.0)
-0x05     THR1_H      R/W  0xFC      initial threshold 1, bits 11:8 in bits 3:0
-0x06     THR2_L      R/W  0x00      initial threshold 2, bits 7:0 (reset 0)
-0x07     THR2_H      R/W  0x00      initial threshold 2, bits 11:8 in bits 3:0
-0x08     THR3_L      R/W  0x00      initial threshold 3, bits 7:0 (reset 1024, +64.0)
-0x09     THR3_H      R/W  0x04      initial threshold 3, bits 11:8 in bits 3:0
-0x10     SNAPSHOT    R    0         60 bytes, see section 3.5
-======== =========== ==== ========= =========================================================
+======== =========== ===== ========= =========================================================
+Address  Name        Acc   Reset     Contents
+======== =========== ===== ========= =========================================================
+0x00     CONTROL     W     0x00      bit 0: snapshot command. The register reads 0.
+0x01     STATUS      R/W1C 0x00      see table below
+0x02     WINDOW      R/W   16        window length W, 8 to 64
+0x03     SCALE       R/W   16        soft-bit scale S
+0x04     THR1_L      R/W   0x00      initial threshold 1, bits 7:0 (reset -1024, -64.0)
+0x05     THR1_H      R/W   0xFC      initial threshold 1, bits 11:8 in bits 3:0
+0x06     THR2_L      R/W   0x00      initial threshold 2, bits 7:0 (reset 0)
+0x07     THR2_H      R/W   0x00      initial threshold 2, bits 11:8 in bits 3:0
+0x08     THR3_L      R/W   0x00      initial threshold 3, bits 7:0 (reset 1024, +64.0)
+0x09     THR3_H      R/W   0x04      initial threshold 3, bits 11:8 in bits 3:0
+0x10     SNAPSHOT    R     0         60 bytes, see section 3.5
+======== =========== ===== ========= =========================================================
 
 Threshold high bytes read back with bits 7:4 equal to bit 3. A WINDOW write
 outside 8 to 64 is rejected: the register keeps its value and the
@@ -193,8 +193,7 @@ reload on the edge of a solver write                  the default set wins in th
 status W1C on the cycle a core flag is set            the core applies the clear when the transfer arrives;
                                                       a flag set before that edge is cleared, a flag set on
                                                       or after it stays set
-WINDOW write outside 8 to 64 and a clear of           the bit stays set
-window_rejected in one frame
+WINDOW outside 8 to 64 and bit 3 clear in one frame   the bit stays set
 snapshot command during a solve                       the capture is taken at the first edge 448 after the
                                                       request reaches the core, whole
 snapshot command before the previous one completes    one capture is taken; the ready bit is set once
@@ -217,10 +216,10 @@ not follow the format.
 ===================================================== ==========================================================
 Case                                                  Outcome
 ===================================================== ==========================================================
-frame that begins while the synchronized ring reset   ignored whole and not forwarded, up to two ring_clk cycles
-is still asserted                                     after ring_rst_n rises
-frame that begins after the synchronized ring reset   served, provided ring_in_frame was low in some cycle before
-has ended                                             it, during or after the reset
+frame that starts during the synchronized ring reset  ignored whole and not forwarded, up to two ring_clk cycles
+                                                      after ring_rst_n rises
+frame that starts after the synchronized ring reset   served, provided ring_in_frame was low in some cycle before
+                                                      it, during or after the reset
 command byte with bit 6 set                           forwarded unchanged, nothing read or written
 frame longer than 3 + n bytes                         bytes past 3 + n forwarded unchanged; a write is not
                                                       committed

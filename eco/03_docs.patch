@@ -1,10 +1,10 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 85dd734..e1b8e4f 100644
+index 1f62caf..0767cac 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -119,9 +119,19 @@ Address  Name        Acc  Reset     Contents
- 0x10     SNAPSHOT    R    0         60 bytes, see section 3.5
- ======== =========== ==== ========= =========================================================
+@@ -119,9 +119,19 @@ Address  Name        Acc   Reset     Contents
+ 0x10     SNAPSHOT    R     0         60 bytes, see section 3.5
+ ======== =========== ===== ========= =========================================================
  
 -Threshold high bytes read back with bits 7:4 equal to bit 3. A WINDOW write
 -outside 8 to 64 is rejected: the register keeps its value and the
@@ -35,13 +35,13 @@ index 85dd734..e1b8e4f 100644
  4     snapshot_ready    R      the snapshot registers hold a capture taken after the last command
  5     configured        R      the core holds its configuration
  6     transfer_busy     R      a configuration change, or the load that the core asks
-@@ -224,7 +235,9 @@ has ended                                             it, during or after the re
+@@ -223,7 +234,9 @@ frame that starts after the synchronized ring reset   served, provided ring_in_f
  command byte with bit 6 set                           forwarded unchanged, nothing read or written
  frame longer than 3 + n bytes                         bytes past 3 + n forwarded unchanged; a write is not
                                                        committed
 -WINDOW write outside 8 to 64                          no transfer, no restart, window_rejected set
-+WINDOW write outside 8 to 64, releases 1.0 to 1.2    no transfer, no restart, window_rejected set
-+WINDOW write outside 8 to 64, release 1.3 and later  the nearer bound is written, with a transfer and a
++WINDOW write outside 8 to 64, releases 1.0 to 1.2     no transfer, no restart, window_rejected set
++WINDOW write outside 8 to 64, release 1.3 and later   the nearer bound is written, with a transfer and a
 +                                                      restart; window_rejected set
  WINDOW write of its present value                     a transfer with the restart flag
  core reset                                            ring registers, snapshot_ready and the whole snapshot
