@@ -181,13 +181,10 @@ Known weaknesses:
   (the model takes the clock's first move from unknown to 0 as an edge).
 - After the load that the core asks for after a reset, the ring sends one
   more configuration transfer, because the ask also marks the
-  configuration as changed in the cycle that starts the load. The extra
-  transfer carries no flags unless a ring write was made in between, and
-  the core takes nothing new from it, but `transfer_busy` reads 1 until the
-  core acknowledges it (interface specification, section 3.4). This was
-  found by reading the ring's transfer logic and seen in a short simulation
-  of the ring and configuration units alone, which is not kept in the
-  repository. The bench does not judge when `transfer_busy` falls.
+  configuration as changed in the cycle that starts the load, and
+  `transfer_busy` reads 1 until the core acknowledges it (interface
+  specification, section 3.4). No test judges when `transfer_busy` falls:
+  the bench only waits for it to read 0.
 - The locked limits are compared by `signoff lock` and by the configurations
   in a checkout that has them beside it; the rebuild of release 1.0 in run
   eco-7 had none beside its checkout (N/A there), while the ECO
