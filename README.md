@@ -387,9 +387,9 @@ runs the window check's register models beside the kit's cell models
 negative) and the unit bench of the two SRAM units (`make sram-unit-check`,
 and `make sram-unit-check-negative`, which must see the bench fail on the
 mutant that opens each unit's clock gate on every valid cycle). `.ci/run`
-calls it. A clean clone of commit e465586 took 16.5 minutes with an empty
-HOME on 8 threads, with nothing else running (and one of 73c2408 23.5
-minutes); the commit after e465586 changes this paragraph only.
+calls it. A clean clone of commit 97b5754 took 15.2 minutes with an empty
+HOME on 8 threads, with nothing else running (and one of e465586 16.5
+minutes); the commit after 97b5754 changes this paragraph only.
 `make signoff` builds the block to GDS and runs the whole sign-off command
 and the project's own scripts (about two hours, one of them in detailed
 routing). `make views` writes the hand-off views beside the GDS, netlist and
